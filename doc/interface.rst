@@ -1,0 +1,334 @@
+SUTTON-TCE interface
+====================
+
+SUTTON-TCE takes RGBA8 texels on a 128-bit AXI4-Stream at its west edge and sends BC1 or BC7
+blocks on a 128-bit AXI4-Stream at its east edge. Everything runs on one clock, ``clk``.
+This document gives what you can see at the ports of the engine (``tce_top``) and of the
+encoder tile (``tce_tile``), and every rule that a testbench needs to check them. The
+encoding itself is defined by the reference model (see *SUTTON-TCE plan*, section
+*Encoding algorithm*).
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - 1.0 GHz functional clock, 100 MHz during scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - reset request, active low, asynchronous to ``clk``
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - four texels, or a configuration packet
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - 1 marks a configuration packet
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - beat accepted when high together with ``s_axis_tvalid``; driven by a flop
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - one encoded block
+   * - ``m_axis_tkeep``
+     - out
+     - 16
+     - ``16'h00FF`` for BC1, ``16'hFFFF`` for BC7
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - last block of a strip
+   * - ``m_axis_tuser``
+     - out
+     - 8
+     - output tag of the block's strip
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - block valid; driven by a flop
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - block accepted when high together with ``m_axis_tvalid``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate; hold at 0 in
+       functional operation
+   * - ``scan_in``
+     - in
+     - 4
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - scan chain outputs
+
+Both streams follow the AXI4-Stream handshake. A transfer happens at a rising edge of
+``clk`` at which both valid and ready are high. The engine never lowers
+``m_axis_tvalid`` or changes the other ``m_axis_*`` outputs while a block waits for
+``m_axis_tready``. ``s_axis_tvalid`` may be high in any cycle, and the engine does not
+require the source to keep it high.
+
+Input stream
+------------
+
+Texel beats
+~~~~~~~~~~~
+
+An image is sent as strips four texel rows tall. A strip of width *W* blocks is 4 *W* texels
+wide and is sent as four rows, row 0 first. Each row is sent left to right in *W* beats,
+so a strip is 4 *W* beats. Beat *j* of row *r* carries the texels of columns 4 *j* to
+4 *j* + 3 of that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s_axis_tdata`` bits
+     - Content
+   * - 31:0
+     - texel of column 4 *j*
+   * - 63:32
+     - texel of column 4 *j* + 1
+   * - 95:64
+     - texel of column 4 *j* + 2
+   * - 127:96
+     - texel of column 4 *j* + 3
+
+Each texel is R in bits 7:0, G in 15:8, B in 23:16 and A in 31:24 of its 32-bit field.
+Block *j* of a strip is made of beat *j* of each of the four rows. Texel *i* of a block
+(0 to 15) is at block row *i* / 4 and block column *i* mod 4.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A beat with ``s_axis_tuser`` = 1 is a configuration packet. It is one beat long and
+carries no texels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - format
+     - 0 BC1, 1 BC7
+   * - 14:8
+     - width
+     - strip width in blocks, 1 to 127, with 0 meaning 128
+   * - 23:16
+     - tag
+     - output tag, sent on ``m_axis_tuser`` with every block of the strip
+   * - other
+     - reserved
+     - ignored
+
+The engine keeps the last configuration packet it has received. The configuration in
+force when the first texel beat of a strip is accepted applies to the whole strip. A
+packet therefore takes effect at a strip boundary:
+
+* A packet accepted in the middle of a strip changes nothing in that strip. It applies
+  from the first beat of the next strip.
+* When two or more packets are accepted before the first beat of the next strip, the
+  last one applies.
+* A packet accepted after the last beat of a strip and before the first beat of the next
+  applies to the next strip.
+* After reset, until the first packet, the configuration is BC1, width 128 and tag 0.
+
+The strip that is still being encoded keeps its own configuration, however many packets
+follow it. The engine stores the configuration of every strip that it holds.
+
+Output stream
+-------------
+
+Each block of the input produces one beat on ``m_axis``, in input order. No other beats are
+sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - BC1 strip
+     - BC7 strip
+   * - ``m_axis_tdata``
+     - BC1 block in bits 63:0, bits 127:64 zero
+     - BC7 block in bits 127:0
+   * - ``m_axis_tkeep``
+     - ``16'h00FF``
+     - ``16'hFFFF``
+   * - ``m_axis_tlast``
+     - 1 on block *W* - 1 of the strip
+     - 1 on block *W* - 1 of the strip
+   * - ``m_axis_tuser``
+     - the strip's tag
+     - the strip's tag
+
+Block bits are numbered as in the BC1 and BC7 formats, so bit 0 of a block is bit 0 of
+``m_axis_tdata``. The encoded value of each block is the reference model's, bit for bit.
+BC7 blocks use mode 1 or mode 6 only.
+
+Flow control and capacity
+-------------------------
+
+The engine holds input strips in four 256-word SRAMs, one for each texel row, used as
+rings: a strip of width *W* takes *W* consecutive words of each ring, and each word is
+freed as soon as its block has been read. The engine also holds the configurations of up
+to 32 input strips. ``s_axis_tready`` falls when the ring word that the next beat needs is
+still occupied, or when the next beat starts a strip and 32 strips are already held.
+
+Encoded blocks wait in a 512-block output buffer. The engine starts to encode a block only
+while fewer than 512 blocks are encoded, being encoded or waiting to be sent, and starts a
+new strip only while fewer than 32 strips are between the encoders and ``m_axis``. When
+``m_axis_tready`` stays low, the engine therefore goes on accepting input until these
+limits are reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip width *W*
+     - Blocks held at the output side
+     - Blocks held at the input side
+   * - 16 to 128
+     - 512
+     - min(256, 32 *W*) rounded down to whole strips
+   * - 1 to 15
+     - 32 *W*
+     - 32 *W*
+
+For example, with 1-block strips and ``m_axis_tready`` low, 32 blocks wait at the output
+and 32 strips at the input, and ``s_axis_tready`` then falls on the first beat of the 33rd
+input strip. Nothing is lost or reordered in any case.
+
+Throughput and latency
+----------------------
+
+Each of the eight tiles encodes one block in a block time of ``BLOCK_CYCLES`` cycles (256
+at ``LANES`` = 2), whatever the data or the format. Blocks go to the tiles round robin, so
+the engine sustains one block every ``BLOCK_CYCLES`` / 8 cycles (32 at ``LANES`` = 2, that
+is 500 Mtexel/s at 1.0 GHz), provided that the source supplies four beats a block and
+``m_axis_tready`` is high.
+
+The latency of a block is counted from the rising edge at which ``u_in_ram0`` samples the
+read of the block's row 0 to the rising edge at which an output SRAM samples the write of
+its encoded block. It is 16 + ``RESULT_CYCLE`` cycles for every block and every tile,
+where ``RESULT_CYCLE`` is the tile's result step given in *SUTTON-TCE plan*, section
+*Tile schedule*. The limit is 272 cycles at ``LANES`` = 2.
+
+Reset
+-----
+
+The engine has one clock and one reset. ``rst_n`` may fall and rise at any time. It is
+synchronized to ``clk`` in two flop stages, and one more flop stage (the distribution
+stage) drives the reset of every tile and of the engine's own logic, so the whole engine
+enters and leaves reset at the same edge. Every flop of the engine is reset
+synchronously from that stage, and every clock gate is enabled while it is asserted.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the second synchronizer stage,
+one cycle before the logic behind them enters reset, and stay low until one cycle after it
+has left reset. No transfer completes on either stream while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - Minimum length of ``rst_n`` low
+     - 4 cycles of ``clk`` (four rising edges)
+   * - ``s_axis_tready`` and ``m_axis_tvalid`` low after ``rst_n`` falls
+     - from the fourth rising edge at the latest
+   * - First edge at which a beat can be accepted after ``rst_n`` rises
+     - the fifth rising edge at the earliest
+   * - State after reset
+     - no strip, no block and no configuration held, configuration BC1, width 128, tag 0
+
+A reset in the middle of traffic discards every beat accepted before it and every block
+not yet sent. The SRAM contents are not cleared and are never read before they are
+written again. After reset the engine behaves exactly as after power-up.
+
+Tile ports
+----------
+
+The tile is the encoder that the engine instantiates eight times (``u_tile0`` at the west
+end to ``u_tile7`` at the east end). Every west pin of the two buses and of the scan
+chains has a partner on the east edge at the same height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - West (in)
+     - East (out)
+     - Bits
+     - Use
+   * - ``in_w_data``
+     - ``in_e_data``
+     - 128
+     - one texel row of a block, texel 4 *r* + *c* in bits 32 *c* + 31 to 32 *c*
+   * - ``in_w_valid``
+     - ``in_e_valid``
+     - 1
+     - beat valid
+   * - ``in_w_tag``
+     - ``in_e_tag``
+     - 3
+     - tiles still to pass before the beat is taken
+   * - ``in_w_format``
+     - ``in_e_format``
+     - 1
+     - 0 BC1, 1 BC7
+   * - ``res_w_data``
+     - ``res_e_data``
+     - 128
+     - encoded blocks of the tiles to the west
+   * - ``res_w_valid``
+     - ``res_e_valid``
+     - 1
+     - result valid
+   * - ``scan_in``
+     - ``scan_out``
+     - 4
+     - scan chains
+
+``clk``, ``rst_n`` (synchronous, active low) and ``scan_en`` enter on the south edge.
+
+Tile behaviour
+--------------
+
+Each cycle the input bus register loads the west pins and drives the east pins. It passes
+the data and format unchanged, the tag less one (modulo 8), and the valid bit only when
+the tag was not 0. A valid beat with tag 0 is taken by the tile as the next row of its
+block, rows 0 to 3 in order.
+
+The rising edge at which the fourth row enters the input bus register is cycle 0 of the
+block. At cycle ``RESULT_CYCLE`` the encoded block enters the result bus register, and
+``res_e_valid`` is high for that one cycle. In every other cycle the result bus register
+loads ``res_w_data`` and ``res_w_valid``. Rows of the next block may arrive at any time
+after cycle 0, and its fourth row must not arrive before cycle ``BLOCK_CYCLES``. The tile
+never stalls and has no flow control.
+
+A reset (``rst_n`` low at a rising edge) clears the row count, the schedule and both bus
+valid bits. A block whose rows were taken before the reset is discarded.
+
+Scan
+----
+
+Every flop of both levels is a scan flop after implementation. Four chains run from
+``scan_in[k]`` through the engine's own flops and the eight tiles to ``scan_out[k]``. The
+RTL ties ``scan_out`` low. In functional operation ``scan_en`` must be held at 0.
