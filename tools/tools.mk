@@ -1,0 +1,44 @@
+# Tool command lines
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version)
+
+# laypnr's own settings reach the flow through these hooks
+export FLOW_HOOKS := tools/laypnr.tcl
+
+# Synthesis, then the list of RTL files that it read
+synth_cmd = $(GATESYN) --run-record $(BUILD_DIR)/synth.run.json tools/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 \
+  || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
+  python3 -c 'import json, sys; print("\n".join(i["path"] for i in json.load(open(sys.argv[1]))["inputs"] if i["role"] == "rtl"))' \
+    $(BUILD_DIR)/synth.run.json > $(BUILD_DIR)/synth.sources; \
+  grep -h "FLOW-040" $(BUILD_DIR)/logs/synth.log
+
+# One layout stage: $(call layout_cmd,STAGE)
+layout_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+  || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+
+# Equivalence of the stitched layout and the RTL, with scan held off
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with the inputs one level down.
+comma := ,
+space := $(subst x, ,x)
+define equivalence_cmd
+@$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIBS_SS),--lib $(lib)) -I $(RTL_DIR) -y $(RTL_DIR) +libext+.v \
+  --remove-port $(SCAN_OUT_PORT) -o $(BUILD_DIR)/eq/in/ref.v --findings $(BUILD_DIR)/eq/ref.findings \
+  $(RTL_DIR)/$(TOP).v > $(BUILD_DIR)/logs/eq_ref.log 2>&1 || { tail $(BUILD_DIR)/logs/eq_ref.log; exit 1; }
+@rm -rf $(BUILD_DIR)/eq/in/stages && cp -r $(BUILD_DIR)/synth_stages $(BUILD_DIR)/eq/in/stages
+@printf '%s\n' \
+  "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/layout.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(LIBS_SS)))']" \
+  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
+  "constants: {$(SCAN_ENABLE_PORT): 0}" "reset: {rst_n: 0}" "reset_cycles: 2" "hints: ['in/stages']" "budget_wall_s: 1800" "threads: $(NUM_THREADS)" \
+  "report_json: report.json" > $(BUILD_DIR)/eq/job.yaml
+@cd $$(realpath $(BUILD_DIR)/eq) && $(EQCHECK) --config job.yaml > ../logs/eqcheck.log 2>&1 \
+  || { tail -20 ../logs/eqcheck.log; exit 1; }
+@tail -3 $(BUILD_DIR)/logs/eqcheck.log
+endef
