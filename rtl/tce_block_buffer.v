@@ -1,20 +1,22 @@
 // Block buffer
 
 module tce_block_buffer (
-  input              clk,
-  input              rst_n,
-  input              scan_en,
-  input      [127:0] row_data,
-  input              row_format,
-  input      [3:0]   row_load,
-  output reg [511:0] block,
-  output reg         format
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+  input  [127:0] row_data,
+  input          row_format,
+  input  [3:0]   row_load,
+  output [511:0] block,
+  output         format
 );
 
-  reg [127:0] held_row0;
-  reg [127:0] held_row1;
-  reg [127:0] held_row2;
-  wire [3:0]  row_clk;
+  reg  [127:0] held_row0;
+  reg  [127:0] held_row1;
+  reg  [127:0] held_row2;
+  reg  [511:0] block_bar;
+  reg          format_bar;
+  wire [3:0]   row_clk;
 
   // Gate each row of the load half and the working block on its own write
   genvar row;
@@ -43,10 +45,15 @@ module tce_block_buffer (
     held_row2 <= row_data;
   end
 
-  // Swap on the fourth row: row 3 goes straight into the working block
+  // Swap on the fourth row, which goes straight into the working block
+  // The block is held inverted because the library's flops have only an inverting output,
+  // which then drives the readers without an inverter on each of the 512 bits.
   always @(posedge row_clk[3]) begin
-    block <= {row_data, held_row2, held_row1, held_row0};
-    format <= row_format;
+    block_bar <= ~{row_data, held_row2, held_row1, held_row0};
+    format_bar <= ~row_format;
   end
+
+  assign block = ~block_bar;
+  assign format = ~format_bar;
 
 endmodule

@@ -2,6 +2,8 @@
 
 module tce_partition_score (
   clk,
+  rst_n,
+  scan_en,
   step,
   block,
   sums,
@@ -18,6 +20,8 @@ module tce_partition_score (
 `include "tce_schedule.vh"
 
   input                  clk;
+  input                  rst_n;
+  input                  scan_en;
   input  [STEP_BITS-1:0] step;
   input  [511:0]         block;
   input  [35:0]          sums;
@@ -30,7 +34,7 @@ module tce_partition_score (
   output [95:0]          second_start;
 
   localparam integer RANK_STEP = SCORE_START + 4;
-  localparam integer TRACK_STEP = PROJECT_START + 3;
+  localparam integer TRACK_STEP = PROJECT_START + 2;
 
   wire [31:0] at = {{(32 - STEP_BITS){1'b0}}, step};
 
@@ -75,45 +79,73 @@ module tce_partition_score (
     end
   endfunction
 
-  // 65536 / (n0 * n1), rounded down
-  function [12:0] shape_weight;
-    input [3:0] shape;
+  // Square a magnitude from its partial products, each pair of bits once
+  function [27:0] square;
+    input [13:0] value;
+    reg   [27:0] row;
+    integer      bit_number;
     begin
-      case (shape)
-        4'd0, 4'd3, 4'd10, 4'd13: shape_weight = 13'd1024;
-        4'd6, 4'd7: shape_weight = 13'd1092;
-        4'd8, 4'd9: shape_weight = 13'd1680;
-        default: shape_weight = 13'd1365;
-      endcase
+      square = 28'd0;
+      for (bit_number = 0; bit_number < 14; bit_number = bit_number + 1) begin
+        row = ({14'd0, value >> (bit_number + 1)} << (2 * bit_number + 2)) | (28'd1 << (2 * bit_number));
+        square = square + ({28{value[bit_number]}} & row);
+      end
     end
   endfunction
 
-  // Sum the subset-0 texels of one shape a cycle
-  wire [3:0]  shape_number = at[3:0] - SCORE_START[3:0];
-  wire [15:0] issue_mask = shape_mask(shape_number);
+  // Multiply by 65536 / (n0 * n1), rounded down, as a sum of shifts
+  // The weights are 1024, 1092 = 1024 + 64 + 4, 1680 = 1024 + 512 + 128 + 16 and
+  // 1365 = 1024 + 256 + 64 + 16 + 4 + 1.
+  function [2:0] weight_class;
+    input [3:0] shape;
+    reg         middle;
+    reg         wide;
+    reg         odd;
+    begin
+      middle = (shape == 4'd6) || (shape == 4'd7);
+      wide = (shape == 4'd8) || (shape == 4'd9);
+      odd = !(middle || wide || shape == 4'd0 || shape == 4'd3 || shape == 4'd10 || shape == 4'd13);
+      weight_class = {odd, wide, middle};
+    end
+  endfunction
 
-  reg  [11:0]        partial [0:2];
-  reg  [3:0]         shape_partial;
-  reg  signed [15:0] difference [0:2];
-  reg  [3:0]         shape_difference;
-  reg  [29:0]        energy;
-  reg  [3:0]         shape_energy;
-  reg  [41:0]        score;
-  reg  [3:0]         shape_score;
-  reg  [41:0]        first_score;
-  reg  [41:0]        second_score;
-  reg                second_empty;
-  reg  [11:0]        masked_sum [0:2];
-  integer            texel;
-  integer            channel;
+  function [39:0] weigh;
+    input [29:0] energy;
+    input [2:0]  weights;
+    begin
+      weigh = {energy, 10'd0}
+            + ({40{weights[1]}} & {1'b0, energy, 9'd0})
+            + ({40{weights[2]}} & {2'd0, energy, 8'd0})
+            + ({40{weights[1]}} & {3'd0, energy, 7'd0})
+            + ({40{weights[0] || weights[2]}} & {4'd0, energy, 6'd0})
+            + ({40{weights[1] || weights[2]}} & {6'd0, energy, 4'd0})
+            + ({40{weights[0] || weights[2]}} & {8'd0, energy, 2'd0})
+            + ({40{weights[2]}} & {10'd0, energy});
+    end
+  endfunction
+
+  // Load the subset mask of the next shape
+  wire [3:0]  mask_number = at[3:0] - SCORE_START[3:0] + 4'd1;
+  reg  [15:0] issue_mask;
+
+  always @(posedge clk) begin
+    issue_mask <= shape_mask(mask_number);
+  end
+
+  // Sum the subset-0 texels of one shape a cycle
+  // Only the low 11 bits are kept, because the difference below is exact modulo 2^15.
+  wire [3:0]  shape_issue = at[3:0] - SCORE_START[3:0];
+  reg  [10:0] masked_sum [0:2];
+  reg  [10:0] partial [0:2];
+  reg  [3:0]  partial_size;
+  integer     texel;
+  integer     channel;
 
   always @(*) begin
     for (channel = 0; channel < 3; channel = channel + 1) begin
-      masked_sum[channel] = 12'd0;
+      masked_sum[channel] = 11'd0;
       for (texel = 0; texel < 16; texel = texel + 1) begin
-        if (!issue_mask[texel]) begin
-          masked_sum[channel] = masked_sum[channel] + {4'd0, block[32 * texel + 8 * channel +: 8]};
-        end
+        masked_sum[channel] = masked_sum[channel] + {3'd0, {8{!issue_mask[texel]}} & block[32 * texel + 8 * channel +: 8]};
       end
     end
   end
@@ -122,157 +154,213 @@ module tce_partition_score (
     partial[0] <= masked_sum[0];
     partial[1] <= masked_sum[1];
     partial[2] <= masked_sum[2];
-    shape_partial <= shape_number;
+    partial_size <= subset_size(shape_issue);
   end
 
-  // Weigh the subset sums against the block sums
+  // Weigh the subset sums against the block sums and keep the magnitude
+  reg  [13:0] magnitude [0:2];
+
   genvar lane;
   generate
     for (lane = 0; lane < 3; lane = lane + 1) begin : g_difference
-      wire [15:0] scaled_sum = subset_size(shape_partial) * sums[12 * lane +: 12];
+      wire [14:0]        scaled_sum = partial_size * sums[12 * lane +: 12];
+      wire signed [14:0] difference = {partial[lane], 4'd0} - scaled_sum;
+      wire [13:0]        negated = -difference[13:0];
 
       always @(posedge clk) begin
-        difference[lane] <= $signed({partial[lane], 4'd0}) - $signed(scaled_sum);
+        if (difference[14]) begin
+          magnitude[lane] <= negated[13:0];
+        end else begin
+          magnitude[lane] <= difference[13:0];
+        end
       end
     end
   endgenerate
 
+  // Add the squares, then weigh the shape
+  wire [3:0]  shape_square = at[3:0] - SCORE_START[3:0] - 4'd2;
+  reg  [29:0] energy;
+  reg  [2:0]  energy_class;
+  reg  [39:0] score;
+
   always @(posedge clk) begin
-    shape_difference <= shape_partial;
-    energy <= difference[0] * difference[0] + difference[1] * difference[1]
-            + difference[2] * difference[2];
-    shape_energy <= shape_difference;
-    score <= energy * shape_weight(shape_energy);
-    shape_score <= shape_energy;
+    energy <= {2'd0, square(magnitude[0])} + {2'd0, square(magnitude[1])} + {2'd0, square(magnitude[2])};
+    energy_class <= weight_class(shape_square);
+    score <= weigh(energy, energy_class);
   end
 
   // Rank the scores, the lower shape winning a tie
+  wire [3:0]  shape_score = at[3:0] - RANK_STEP[3:0];
+  reg  [39:0] first_score;
+  reg  [39:0] second_score;
+
   always @(posedge clk) begin
     if (at == RANK_STEP) begin
       first_score <= score;
       shape_first <= shape_score;
-      second_empty <= 1'b1;
     end else if (at > RANK_STEP && at < RANK_STEP + 16) begin
       if (score > first_score) begin
         first_score <= score;
         shape_first <= shape_score;
         second_score <= first_score;
         shape_second <= shape_first;
-        second_empty <= 1'b0;
-      end else if (second_empty || score > second_score) begin
+      end else if (at == RANK_STEP + 1 || score > second_score) begin
         second_score <= score;
         shape_second <= shape_score;
-        second_empty <= 1'b0;
       end
     end
   end
 
   // Project one texel a cycle on the axis
-  wire [3:0]  project_number = at[3:0] - PROJECT_START[3:0];
-  reg  [31:0] texel_select;
-  reg  [31:0] texel_project;
-  reg  [31:0] texel_sum;
-  reg  [31:0] texel_track;
-  reg  signed [20:0] product [0:3];
+  wire [3:0]         project_number = at[3:0] - PROJECT_START[3:0];
+  reg  [31:0]        texel_project;
+  reg  [31:0]        texel_hold;
+  reg  [31:0]        texel_track;
   reg  signed [21:0] rgb;
-  reg  signed [22:0] rgba;
+  reg  signed [19:0] alpha_product;
 
-  always @(*) begin
-    texel_select = block[32 * project_number +: 32];
+  always @(posedge clk) begin
+    texel_project <= block[32 * project_number +: 32];
   end
 
   always @(posedge clk) begin
-    texel_project <= texel_select;
+    rgb <= $signed(axis[11:0]) * $signed({1'b0, texel_project[7:0]})
+         + $signed(axis[23:12]) * $signed({1'b0, texel_project[15:8]})
+         + $signed(axis[35:24]) * $signed({1'b0, texel_project[23:16]});
+    alpha_product <= $signed(axis[47:36]) * $signed({1'b0, texel_project[31:24]});
+    texel_hold <= texel_project;
+    texel_track <= texel_hold;
   end
 
-  generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_project
-      always @(posedge clk) begin
-        product[lane] <= $signed(axis[12 * lane +: 12]) * $signed({1'b0, texel_project[8 * lane +: 8]});
-      end
-    end
-  endgenerate
+  wire signed [22:0] rgba = {rgb[21], rgb} + {{3{alpha_product[19]}}, alpha_product};
 
-  always @(posedge clk) begin
-    texel_sum <= texel_project;
-    rgb <= 22'(product[0]) + 22'(product[1]) + 22'(product[2]);
-    rgba <= 23'(product[0]) + 23'(product[1]) + 23'(product[2]) + 23'(product[3]);
-    texel_track <= texel_sum;
-  end
-
-  // Track the extremes of the block and of both subsets of the two best shapes
+  // Track the extremes of both subsets of the two best shapes, and of the block in RGBA
   wire [3:0]  track_number = at[3:0] - TRACK_STEP[3:0];
   wire        track = at >= TRACK_STEP && at < TRACK_STEP + 16;
   wire        track_first = at == TRACK_STEP;
   wire [15:0] first_mask = shape_mask(shape_first);
   wire [15:0] second_mask = shape_mask(shape_second);
-  wire        in_first = first_mask[track_number];
-  wire        in_second = second_mask[track_number];
+  wire [3:0]  member;
 
-  tce_front_extreme #(.VALUE_BITS(22), .COLOUR_BITS(24)) u_bc1 (
-    .clk         (clk),
-    .update      (track),
-    .first       (track_first),
-    .member      (1'b1),
-    .value       (rgb),
-    .colour      (texel_track[23:0]),
-    .low_colour  (bc1_start[23:0]),
-    .high_colour (bc1_start[47:24])
-  );
+  assign member[0] = !first_mask[track_number];
+  assign member[1] = first_mask[track_number];
+  assign member[2] = !second_mask[track_number];
+  assign member[3] = second_mask[track_number];
 
-  tce_front_extreme #(.VALUE_BITS(23), .COLOUR_BITS(32)) u_mode6 (
-    .clk         (clk),
-    .update      (track),
-    .first       (track_first),
-    .member      (1'b1),
-    .value       (rgba),
-    .colour      (texel_track),
-    .low_colour  (mode6_start[31:0]),
-    .high_colour (mode6_start[63:32])
-  );
+  reg  signed [21:0] low_value [0:3];
+  reg  signed [21:0] high_value [0:3];
+  reg  [3:0]         empty;
+  reg  [4:0]         low_taken;
+  reg  [4:0]         high_taken;
+  wire [4:0]         low_clk;
+  wire [4:0]         high_clk;
 
-  tce_front_extreme #(.VALUE_BITS(22), .COLOUR_BITS(24)) u_first0 (
-    .clk         (clk),
-    .update      (track),
-    .first       (track_first),
-    .member      (!in_first),
-    .value       (rgb),
-    .colour      (texel_track[23:0]),
-    .low_colour  (first_start[23:0]),
-    .high_colour (first_start[47:24])
-  );
+  genvar tracker;
+  generate
+    for (tracker = 0; tracker < 4; tracker = tracker + 1) begin : g_track
+      wire take = track && member[tracker];
+      wire take_low = take && (track_first || empty[tracker] || rgb < low_value[tracker]);
+      wire take_high = take && (track_first || empty[tracker] || rgb > high_value[tracker]);
 
-  tce_front_extreme #(.VALUE_BITS(22), .COLOUR_BITS(24)) u_first1 (
-    .clk         (clk),
-    .update      (track),
-    .first       (track_first),
-    .member      (in_first),
-    .value       (rgb),
-    .colour      (texel_track[23:0]),
-    .low_colour  (first_start[71:48]),
-    .high_colour (first_start[95:72])
-  );
+      always @(posedge clk) begin
+        if (track_first) begin
+          empty[tracker] <= !member[tracker];
+        end else if (take) begin
+          empty[tracker] <= 1'b0;
+        end
+        if (take_low) begin
+          low_value[tracker] <= rgb;
+        end
+        if (take_high) begin
+          high_value[tracker] <= rgb;
+        end
+        low_taken[tracker] <= take_low;
+        high_taken[tracker] <= take_high;
+      end
+    end
+  endgenerate
 
-  tce_front_extreme #(.VALUE_BITS(22), .COLOUR_BITS(24)) u_second0 (
-    .clk         (clk),
-    .update      (track),
-    .first       (track_first),
-    .member      (!in_second),
-    .value       (rgb),
-    .colour      (texel_track[23:0]),
-    .low_colour  (second_start[23:0]),
-    .high_colour (second_start[47:24])
-  );
+  reg signed [22:0] low_rgba;
+  reg signed [22:0] high_rgba;
+  reg [31:0]        low_rgba_bar;
+  reg [31:0]        high_rgba_bar;
 
-  tce_front_extreme #(.VALUE_BITS(22), .COLOUR_BITS(24)) u_second1 (
-    .clk         (clk),
-    .update      (track),
-    .first       (track_first),
-    .member      (in_second),
-    .value       (rgb),
-    .colour      (texel_track[23:0]),
-    .low_colour  (second_start[71:48]),
-    .high_colour (second_start[95:72])
-  );
+  always @(posedge clk) begin
+    if (track && (track_first || rgba < low_rgba)) begin
+      low_rgba <= rgba;
+    end
+    if (track && (track_first || rgba > high_rgba)) begin
+      high_rgba <= rgba;
+    end
+    low_taken[4] <= track && (track_first || rgba < low_rgba);
+    high_taken[4] <= track && (track_first || rgba > high_rgba);
+  end
+
+  // Load the texel of each new extreme a cycle later through its own clock gate
+  // The colours are held inverted because the library's flops have only an inverting output.
+  generate
+    for (tracker = 0; tracker < 5; tracker = tracker + 1) begin : g_colour_gate
+      tce_clock_gate u_low_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (low_taken[tracker]),
+        .scan_en   (scan_en),
+        .gated_clk (low_clk[tracker])
+      );
+
+      tce_clock_gate u_high_gate (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (high_taken[tracker]),
+        .scan_en   (scan_en),
+        .gated_clk (high_clk[tracker])
+      );
+    end
+
+    for (tracker = 0; tracker < 4; tracker = tracker + 1) begin : g_colour
+      reg [23:0] low_bar;
+      reg [23:0] high_bar;
+
+      always @(posedge low_clk[tracker]) begin
+        low_bar <= ~texel_track[23:0];
+      end
+
+      always @(posedge high_clk[tracker]) begin
+        high_bar <= ~texel_track[23:0];
+      end
+    end
+  endgenerate
+
+  always @(posedge low_clk[4]) begin
+    low_rgba_bar <= ~texel_track;
+  end
+
+  always @(posedge high_clk[4]) begin
+    high_rgba_bar <= ~texel_track;
+  end
+
+  assign first_start = ~{g_colour[1].high_bar, g_colour[1].low_bar, g_colour[0].high_bar, g_colour[0].low_bar};
+  assign second_start = ~{g_colour[3].high_bar, g_colour[3].low_bar, g_colour[2].high_bar, g_colour[2].low_bar};
+  assign mode6_start = ~{high_rgba_bar, low_rgba_bar};
+
+  // Take the block extremes in RGB from the subsets of the first shape
+  // On equal values the subset that took its extreme earlier holds the lower texel.
+  reg low_later1;
+  reg high_later1;
+
+  always @(posedge clk) begin
+    if (low_taken[0] || low_taken[1]) begin
+      low_later1 <= low_taken[1];
+    end
+    if (high_taken[0] || high_taken[1]) begin
+      high_later1 <= high_taken[1];
+    end
+  end
+
+  wire low_from1 = (low_value[1] < low_value[0]) || (low_value[1] == low_value[0] && !low_later1);
+  wire high_from1 = (high_value[1] > high_value[0]) || (high_value[1] == high_value[0] && !high_later1);
+
+  assign bc1_start[23:0] = low_from1 ? first_start[71:48] : first_start[23:0];
+  assign bc1_start[47:24] = high_from1 ? first_start[95:72] : first_start[47:24];
 
 endmodule

@@ -57,7 +57,7 @@ module tce_sequencer (
       step <= next_step;
       stats_enable <= next >= STATS_START && next < COV_READY;
       axis_enable <= next >= COV_READY && next < AXIS_READY;
-      score_enable <= (next >= SCORE_START && next < SCORE_READY)
+      score_enable <= (next >= SCORE_START - 1 && next < SCORE_READY)
                    || (next >= PROJECT_START && next < FRONT_CYCLES);
       fit_enable <= next >= FRONT_CYCLES && next <= FRONT_CYCLES + FIT_CYCLES;
       fit_start <= next == FRONT_CYCLES;

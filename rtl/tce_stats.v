@@ -105,10 +105,14 @@ module tce_stats (
     sum_product <= sum_first * sum_second;
   end
 
-  always @(*) begin
-    subtract = 10'd0;
-    if (at >= SUBTRACT_FIRST && at < SUBTRACT_FIRST + 10) begin
-      subtract[at - SUBTRACT_FIRST] = 1'b1;
+  // Decode the accumulator controls a cycle ahead
+  reg clear;
+
+  always @(posedge clk) begin
+    clear <= at == PRODUCT_FIRST - 1;
+    subtract <= 10'd0;
+    if (at >= SUBTRACT_FIRST - 1 && at < SUBTRACT_FIRST + 9) begin
+      subtract[at - SUBTRACT_FIRST + 1] <= 1'b1;
     end
   end
 
@@ -119,7 +123,7 @@ module tce_stats (
       wire [7:0]  first = texel_q[8 * pair_first(pair) +: 8];
       wire [7:0]  second = texel_q[8 * pair_second(pair) +: 8];
       wire [15:0] product = first * second;
-      wire signed [25:0] base = (at == PRODUCT_FIRST) ? 26'sd0 : entry[pair];
+      wire signed [25:0] base = clear ? 26'sd0 : entry[pair];
       wire signed [25:0] removed = subtract[pair] ? $signed({2'b00, sum_product}) : 26'sd0;
 
       always @(posedge clk) begin

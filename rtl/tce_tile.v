@@ -146,6 +146,8 @@ module tce_tile (
 
   tce_partition_score u_score (
     .clk          (score_clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .step         (step),
     .block        (block),
     .sums         (sums[35:0]),

@@ -2,6 +2,5 @@
 tests/models/icg_model.v
 rtl/tce_clock_gate.v
 rtl/tce_sequencer.v
-rtl/tce_front_extreme.v
 rtl/tce_partition_score.v
 tests/unit/tce_partition_score/tb_tce_partition_score.sv

@@ -8,7 +8,7 @@ module tb_tce_partition_score;
   localparam integer RECORD_BITS = 2301;
   localparam integer RECORDS_MAX = 4096;
   localparam integer RANK_STEP = SCORE_START + 4;
-  localparam integer TRACK_STEP = PROJECT_START + 3;
+  localparam integer TRACK_STEP = PROJECT_START + 2;
 
   // Field offsets in a record
   localparam integer SUMS_AT = 512;
@@ -75,6 +75,8 @@ module tb_tce_partition_score;
 
   tce_partition_score u_score (
     .clk          (score_clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .step         (step),
     .block        (block),
     .sums         (sums),
