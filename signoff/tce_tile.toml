@@ -1,0 +1,77 @@
+include = "signoff/tce_tile.limits.toml"
+design = "designs/tce_tile.json"
+
+[files]
+synth = "build/tce_tile/synth.v"
+def = "build/tce_tile/detail_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tce_tile.sdc"]
+
+# West pins, from the west neighbour's bus registers
+[[timing.port]]
+name = "in_w_*"
+input_ns = [-0.025, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "res_w_*"
+input_ns = [-0.025, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [-0.025, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# East pins, to the east neighbour's bus registers
+[[timing.port]]
+name = "in_e_*"
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "res_e_*"
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# South pins, from the top's distribution strip
+[[timing.port]]
+name = "rst_n"
+input_ns = [-0.025, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [-0.025, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Scan is added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched in order of location after global placement"
