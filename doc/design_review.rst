@@ -1,0 +1,115 @@
+SUTTON-TCE design review
+========================
+
+The plan was reviewed before design work started, by reviewers who had no part in it and
+who had only the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show. A second reading of the plan against the
+requirements added SR-1 and SR-2, and SR-3 was found while the tile schedule was built.
+Each fault below is fixed in *SUTTON-TCE plan* and
+*SUTTON-TCE interface*, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A configuration packet (BC1, 4 blocks) takes effect at the first beat of strip S2
+       while the feeder still reads strip S1 (BC7, 16 blocks). S1 is then encoded as BC1
+       and blocks 4 to 15 are never sent.
+     - serious
+     - The writer stores the configuration in force with each strip at its first beat, and
+       the feeder takes format, width and tag from the strip it reads.
+     - top bench run ``test=config``
+   * - DR-2
+     - With ``s_axis_tvalid`` high every cycle, a beat waits for a macro that the feeder
+       reads, and the beat after it, accepted because ``s_axis_tready`` comes from a flop,
+       has nowhere to go.
+     - serious
+     - A two-entry skid buffer in front of the write ports, with ``s_axis_tready`` high
+       only while at most one entry will be occupied.
+     - top bench run ``test=valid_held``, and the skid-buffer overflow assertion in the
+       RTL
+   * - DR-3
+     - The plan's step table gave 94 + 312 / ``LANES`` cycles, 406 at ``LANES`` = 1 against
+       a block time of 400, and the fixed 16 cycles outside the tile do not scale with the
+       latency limit.
+     - serious
+     - One header gives block time and result limit for each ``LANES`` to the tile and the
+       feeder. A ``LANES`` value whose real schedule misses its row is not legal.
+     - sequencer test at ``LANES`` 1 to 4, and the trial synthesis record
+   * - DR-4
+     - Loading the result register when a 256-cycle schedule ends gives 2 + 9 + 3 + 256 + 2
+       = 272 cycles with no margin, and 273 with one more register.
+     - minor
+     - The result register loads at one fixed step, at most 250 at ``LANES`` = 2, and the
+       latency table counts every register.
+     - tile bench figure ``result_cycle``, and the latency assertion in the top RTL
+   * - DR-5
+     - With 1-block strips and ``m_axis_tready`` low, a 16-entry strip-record FIFO stops
+       the feeder after 16 blocks with 496 output slots empty.
+     - minor
+     - 32 strip records, and the interface states the capacity for narrow strips.
+     - top bench run ``test=narrow_stall``
+   * - DR-6
+     - The LVT flop is 1.40 times slower at SS than at TT, so an SRAM read of 218 ps at TT
+       is nearer 305 ps at SS than the 240 ps that a 10% derate gives.
+     - minor
+     - SRAM outputs are registered in the cycle after the read, SRAM paths are budgeted at
+       1.4 times their typical delay, and all SRAM timing is marked as an estimate.
+     - placed and routed timing reports of the top
+   * - DR-7
+     - The sequencer resets to idle, so every clock-gate enable is 0 during reset and the
+       gated flops never see the synchronous reset.
+     - serious
+     - Every clock-gate enable is forced on while reset is asserted.
+     - four-state reset simulation, and top bench run ``test=reset_mid``
+   * - DR-8
+     - ``s_axis_tready`` resets in the same edge as the writer, so a beat completes its
+       handshake in the first reset cycle and is dropped. ``m_axis_tvalid`` alike.
+     - serious
+     - Both are cleared one cycle before the logic enters reset and released one cycle
+       after it leaves.
+     - top bench runs ``test=reset_mid`` and ``test=reset_min``
+   * - DR-9
+     - The top's logic left reset one cycle before the tiles, so the collector wrote a stale
+       result of ``u_tile7`` as block 0.
+     - minor
+     - One distribution stage drives the tiles and the top's logic alike.
+     - top bench run ``test=reset_min``
+   * - DR-10
+     - The platform's SRAM model ORs each write into the old word, so the second strip in a
+       half and the second lap of the output ring read back wrong data.
+     - serious
+     - The project's own SRAM model with plain writes and X on ``rd_out`` when disabled,
+       named for sign-off.
+     - top bench run ``test=workload``, which goes round every ring more than once, on RTL
+       and netlists
+   * - SR-1
+     - ``rst_n`` falls on the sampling edge of the first synchronizer stage, whose output
+       may stay undecided for much of the next cycle. The plan used that output to force
+       ``s_axis_tready`` and ``m_axis_tvalid`` low, so the running fabric could sample an
+       intermediate level.
+     - serious
+     - The handshake flops are cleared from the second synchronizer stage and held low
+       until the distribution stage has released.
+     - top bench run ``test=reset_mid`` (order of the edges), and the crossing check of
+       sign-off on the netlist
+   * - SR-2
+     - A surface 516 texels wide is sent as strips of 128 and 1 blocks in turn. With fixed
+       input halves, the writer waits for the wide strip's half to be read out although
+       the other half holds one block, which gives 34.0 cycles a block against 32.
+     - serious
+     - Each input SRAM is a 256-word ring, a strip takes only its width, each word is freed
+       once read, and a 32-entry queue holds the strips' configurations.
+     - top bench run ``test=alternating``
+   * - SR-3
+     - The plan's table lets the result register load at step 409 at ``LANES`` = 1,
+       after the block time of 400 has ended and the next block has started.
+     - minor
+     - The result step is held to the block time less one cycle as well.
+     - sequencer test at ``LANES`` = 1

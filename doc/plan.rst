@@ -1,0 +1,193 @@
+SUTTON-TCE plan
+===============
+
+SUTTON-TCE compresses RGBA8 texels into BC1 or BC7 blocks at one block every 32 cycles of
+a 1.0 GHz clock, that is 500 Mtexel/s. It is built on ASAP7 in two levels. The encoder
+tile (``tce_tile``) takes one 4x4 block every 256 cycles and is hardened once. The engine
+(``tce_top``) places eight copies of it in one row from west to east, with the input
+stream and its four SRAMs at the west end and the output SRAMs and output stream at the
+east end. The ports and the behaviour at them are given in *SUTTON-TCE interface*.
+
+Data flow
+---------
+
+The stream writer puts row *r* of each strip into ``u_in_ram<r>``, one 128-bit word a
+beat. Each input SRAM is a ring of 256 words. A strip of width *W* takes *W* consecutive
+words, starting at the word after the previous strip, and each word is freed when its
+block has been read. The writer pushes the configuration in force at a strip's first beat
+into a 32-entry queue, and the feeder takes format, width and tag from the head of that
+queue, never from the writer. A two-entry skid buffer sits in front of the SRAM write
+ports, because ``s_axis_tready`` comes from a flop and falls one cycle late.
+
+The feeder reads a block as four words, one from each input SRAM in four consecutive
+cycles, and sends them as four beats on the input bus. It serves the tiles strictly round
+robin, so results return in input order. It sends a block to a tile only when at least
+one block time has passed since that tile's previous block, and only while fewer than 512
+blocks are issued and not yet sent on ``m_axis``. It writes a record of each strip
+(format, tag, width) into a 32-entry FIFO for the stream reader, and starts no new strip
+while that FIFO is full.
+
+Each tile registers every beat once and passes it east. The tile addressed by the beat's
+tag takes it into the load half of its block buffer. On the fourth beat the halves swap
+and the tile's fixed schedule starts. At one fixed step of it the encoded block enters the
+tile's result register, which in every other cycle loads the result bus from the west.
+Two results never meet, because the feeder sends at most one block at a time and every
+path through the row has the same number of registers.
+
+The collector at the east end writes block *n* into ``u_out_ram<n mod 2>`` at address
+(*n* / 2) mod 256. Writes always win a macro, because the result bus cannot stall. The
+stream reader reads the blocks in order and sends them through a skid buffer, taking
+``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` from the strip records.
+
+Encoding algorithm
+------------------
+
+The reference model (``model/tce_model.py``) defines every integer operation of the
+encoder, and the RTL reproduces it bit for bit. The steps are summarized here so that you
+can follow the RTL. Texel *i* of a block has channels *x*\ :sub:`i,c` (R, G, B, A for *c* =
+0 to 3). Shifts of signed values are arithmetic, and divisions round towards minus
+infinity unless stated.
+
+Statistics
+~~~~~~~~~~
+
+The sums *S*\ :sub:`c` = Σ *x*\ :sub:`i,c` and the scaled covariance
+*C*\ :sub:`cd` = 16 Σ *x*\ :sub:`i,c` *x*\ :sub:`i,d` − *S*\ :sub:`c` *S*\ :sub:`d` are
+exact integers of at most 26 bits.
+
+Principal axis
+~~~~~~~~~~~~~~
+
+The covariance is shifted right by the amount that brings its largest magnitude under
+2\ :sup:`15`. The start vector is the column with the largest diagonal entry (the lowest
+channel on a tie), shifted so that its largest magnitude is under 2\ :sup:`11`. Four power
+iterations follow, each a matrix-vector product renormalized by the same rule. An
+iteration whose product is zero keeps the previous vector. The axis is four signed 12-bit
+components.
+
+Shape scores
+~~~~~~~~~~~~
+
+The 16 mode-1 shapes are the BC7 two-subset partitions 0 to 15. For each shape, with *n*\
+:sub:`0` texels and RGB sums *S0*\ :sub:`c` in subset 0, the score is
+Σ\ :sub:`c` (16 *S0*\ :sub:`c` − *n*\ :sub:`0` *S*\ :sub:`c`)\ :sup:`2` times
+⌊65536 / (*n*\ :sub:`0` *n*\ :sub:`1`)⌋, which is proportional to the scatter between the
+two subset means. The two highest scores give the first and second shape, the lower shape
+winning a tie.
+
+Candidates
+~~~~~~~~~~
+
+Four candidates are fitted for every block, whatever the format: BC1, BC7 mode 6 and BC7
+mode 1 with the first and with the second shape. Each candidate (each subset for mode 1)
+starts from the two texels with the smallest and largest projection on the axis, the
+lowest texel winning a tie. BC1 and mode 1 project RGB, mode 6 projects RGBA.
+
+Each candidate then runs three index passes with a least-squares refit after the first
+two:
+
+1. Quantize the endpoints, rounded to the nearest representable color. BC1 uses 5:6:5
+   codes expanded by bit replication, and swaps the endpoints when the first code is the
+   smaller, so the block is always in four-color mode. Mode 6 uses 7-bit codes and one
+   p-bit per endpoint, chosen by majority of the channels' low bits with 0 winning a tie.
+   Mode 1 uses 6-bit codes and one p-bit per subset, chosen by the smaller squared error
+   with 0 winning a tie.
+2. For each texel, take the dot product *t* of the texel minus the first endpoint with the
+   endpoint difference *D*, and select the line position whose weight is nearest to
+   *t* / \|\ *D*\ \|\ :sup:`2`, the lower position winning a tie. The comparison is done as
+   2 *s* *t* against (*w*\ :sub:`j` + *w*\ :sub:`j+1`) \|\ *D*\ \|\ :sup:`2` for the weight
+   scale *s* (64 for BC7, 3 for BC1).
+3. Add the squared error to the palette entry that the format defines for that position
+   (BC1: the endpoints and (2 *a* + *b* + 1) / 3, (*a* + 2 *b* + 1) / 3; BC7: the
+   standard 6-bit weights with rounding). Mode 1 also counts the error of its implied
+   alpha of 255.
+4. After the first and second pass, solve the 2x2 normal equations of the weights for new
+   endpoints, rounded to nearest and clamped to 0 to 255. A singular system keeps the
+   previous endpoints.
+
+Mode choice and packing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A BC1 strip sends the BC1 candidate. A BC7 strip sends the candidate with the smallest
+error of the third pass. A tie goes to mode 1 before mode 6, and between the two mode-1
+candidates to the lower shape. Before packing, mode 6 and mode 1 swap the endpoints of a
+subset whose anchor texel has the top index bit set, and invert that subset's indices, as
+the BC7 format requires.
+
+Tile schedule
+-------------
+
+Cycle 0 of a block is the edge at which its fourth beat enters the tile's input bus
+register. The schedule is fixed and independent of the data and format. The front half
+(statistics, axis, shape scores and start endpoints) takes ``FRONT_CYCLES``, the endpoint
+fit takes ``FIT_CYCLES``, and the result enters the result register at
+``RESULT_CYCLE``. Both figures follow from ``LANES`` in the RTL's schedule header.
+
+Latency
+-------
+
+The latency of a block is counted from the edge at which ``u_in_ram0`` samples its row-0
+read to the edge at which an output SRAM samples its write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Registers
+     - Cycles
+   * - Row-0 read to the feeder's output register
+     - SRAM read capture, feeder output
+     - 2
+   * - Feeder to tile *k* and tile *k* to the collector
+     - *k* + 1 input hops, 8 − *k* result hops
+     - 9
+   * - Beats 1 to 3
+     - input bus
+     - 3
+   * - Fourth beat to result register
+     - tile schedule
+     - ``RESULT_CYCLE``
+   * - Collector register to output SRAM write
+     - write port register, SRAM
+     - 2
+   * - Total, the same for every tile
+     -
+     - 16 + ``RESULT_CYCLE``
+
+Clocks
+------
+
+``clk`` is the only functional clock. It runs at 1.0 GHz in the ``func`` mode, with
+``scan_en`` held at 0, and at 100 MHz in the ``shift`` mode, with ``scan_en`` held at 1.
+Every flop of both levels is clocked by ``clk``, directly or through an integrated clock
+gate (``tce_clock_gate``, which wraps the library's ICG cell and takes ``scan_en`` as its
+test enable). Clock-gate enables come from registers and are forced on while reset is
+asserted, so that gated flops see the reset edge.
+
+The top's tree starts at the ``clk`` pin in the middle of the south edge and runs along a
+distribution strip under the tile row to each tile's clock pin and to both ends. The
+aim is about 200 ps to the tile pins and about 180 ps inside a tile, against the limits
+of 595 ps insertion delay and 100 ps skew across the hierarchy. The top's own registers
+and SRAMs are balanced to the tiles' internal registers, not to the tile pins.
+
+Reset
+-----
+
+``rst_n`` enters a two-stage synchronizer (``tce_reset_sync``). One more flop stage, the
+distribution stage, drives the ``rst_n`` pin of every tile and the reset of the top's own
+logic, so the whole engine enters and leaves reset at the same edge. Every flop resets
+synchronously, because the library's scan flops have no asynchronous reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the second synchronizer stage and
+held low while the distribution stage is asserted. The minimum reset length and the
+order of the edges are given in *SUTTON-TCE interface*, section *Reset*.
+
+Scan
+----
+
+Each tile has four scan chains from ``scan_in[k]`` on its west edge to ``scan_out[k]`` on
+its east edge, at the same height, so the top joins them through all eight tiles into four
+chains from the engine's ``scan_in`` to its ``scan_out``. The top's own flops join the
+chains at the ends of the row. Flops are replaced by scan flops after the floorplan and
+stitched in order of location after a first global placement. The library's scan flop has
+only an inverted output, so the chains invert, and the scan shift simulation allows for
+that.
