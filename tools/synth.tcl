@@ -5,8 +5,12 @@ set out $::env(BUILD_DIR)
 
 set_thread_count $::env(NUM_THREADS)
 
-# Read the slow corner, all flavours
+# Read the slow corner, all flavours, then the macros
+# The first library sets the time unit, so the SRAM's (in ns) comes last.
 read_liberty $::env(LIBS_SS)
+if {$::env(SYNTH_MACRO_LIBS) ne ""} {
+  read_liberty $::env(SYNTH_MACRO_LIBS)
+}
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # Read the layers, for wire estimates
@@ -19,9 +23,20 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the level's units apart where the make include names them, so that
+# no shared gate has loads at both ends of a large level
+if {$::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy $::env(SYNTH_KEEP_MODULES)
+}
+
 # Read the RTL
 # Submodules are found by file name in the RTL folder, one module a file.
-read_rtl -top $top -include $::env(RTL_DIR) -library_dir $::env(RTL_DIR) $::env(RTL_DIR)/$top.v
+# Hardened levels below stay instances, and their RTL is not built here.
+set boxes {}
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend boxes -blackbox $module
+}
+read_rtl -top $top {*}$boxes -include $::env(RTL_DIR) -library_dir $::env(RTL_DIR) $::env(RTL_DIR)/$top.v
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -17,9 +17,10 @@ synth_cmd = $(GATESYN) --run-record $(BUILD_DIR)/synth.run.json tools/synth.tcl 
     $(BUILD_DIR)/synth.run.json > $(BUILD_DIR)/synth.sources; \
   grep -h "FLOW-040" $(BUILD_DIR)/logs/synth.log
 
-# One layout stage: $(call layout_cmd,STAGE)
-layout_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1 \
-  || { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+# One layout stage: $(call layout_cmd,STAGE[,LOG])
+# The Makefile's stage_script picks the level's own script where it has one.
+layout_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(call stage_script,$(1)) > $(BUILD_DIR)/logs/$(or $(2),$(1)).log 2>&1 \
+  || { tail -20 $(BUILD_DIR)/logs/$(or $(2),$(1)).log; exit 1; }
 
 # Equivalence of the stitched layout and the RTL, with scan held off
 # eqcheck refuses paths through links and inputs in its own folder, so it
@@ -27,14 +28,15 @@ layout_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) flow/$(1).tcl > 
 comma := ,
 space := $(subst x, ,x)
 define equivalence_cmd
-@$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIBS_SS),--lib $(lib)) -I $(RTL_DIR) -y $(RTL_DIR) +libext+.v \
+@$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIBS_SS) $(SYNTH_MACRO_LIBS),--lib $(lib)) $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) \
+  -I $(RTL_DIR) -y $(RTL_DIR) +libext+.v \
   --remove-port $(SCAN_OUT_PORT) -o $(BUILD_DIR)/eq/in/ref.v --findings $(BUILD_DIR)/eq/ref.findings \
   $(RTL_DIR)/$(TOP).v > $(BUILD_DIR)/logs/eq_ref.log 2>&1 || { tail $(BUILD_DIR)/logs/eq_ref.log; exit 1; }
 @rm -rf $(BUILD_DIR)/eq/in/stages && cp -r $(BUILD_DIR)/synth_stages $(BUILD_DIR)/eq/in/stages
 @printf '%s\n' \
   "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/layout.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
-  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(LIBS_SS)))']" \
+  "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(LIBS_SS) $(SYNTH_MACRO_LIBS)))']" \
   "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk']" \
   "constants: {$(SCAN_ENABLE_PORT): 0}" "reset: {rst_n: 0}" "reset_cycles: 2" "hints: ['in/stages']" "budget_wall_s: 1800" "threads: $(NUM_THREADS)" \
   "report_json: report.json" > $(BUILD_DIR)/eq/job.yaml
