@@ -13,7 +13,38 @@ SCAN_ENABLE_PORT := scan_en
 include flow/platform.mk
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check equivalence ci-flow early-def early image clean-level FORCE
+# Level settings: macros, black boxes and the level's own stage scripts
+# The top takes the tile's abstract and timing views, which make views
+# LEVEL=tce_tile writes, and the SRAM, and builds neither in synthesis.
+TILE_VIEWS_DIR := build/tce_tile/views
+ifeq ($(LEVEL),tce_top)
+MACRO_LEFS := $(TILE_VIEWS_DIR)/tce_tile.lef $(SRAM_LEF)
+MACRO_LIBS_SS := $(TILE_VIEWS_DIR)/tce_tile_ss.lib $(SRAM_LIB)
+MACRO_LIBS_FF := $(TILE_VIEWS_DIR)/tce_tile_ff.lib $(SRAM_LIB)
+MACRO_LIBS_TT := $(TILE_VIEWS_DIR)/tce_tile_tt.lib $(SRAM_LIB)
+SYNTH_BLACKBOXES := tce_tile
+SYNTH_KEEP_MODULES := tce_stream_writer tce_feeder tce_fifo tce_collector tce_stream_reader tce_reset_sync
+SYNTH_MACRO_LIBS := $(SRAM_LIB)
+OWN_STAGE_SCRIPTS := floorplan pdn scan_stitch
+EARLY_STAGE := synth
+EARLY_INPUT := $(BUILD_DIR)/synth.v
+endif
+MACRO_LEFS ?=
+MACRO_LIBS_SS ?=
+MACRO_LIBS_FF ?=
+MACRO_LIBS_TT ?=
+SYNTH_BLACKBOXES ?=
+SYNTH_KEEP_MODULES ?=
+SYNTH_MACRO_LIBS ?=
+OWN_STAGE_SCRIPTS ?=
+EARLY_STAGE ?= detail_place
+EARLY_INPUT ?= $(BUILD_DIR)/detail_place.def
+export MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS
+
+# Script of a stage: flow/top_STAGE.tcl where the level has its own
+stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
+
+.PHONY: all synth floorplan place check equivalence ci-flow early-def early image views clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,9 +72,9 @@ $(LAYOUT_STAGES): %: $(BUILD_DIR)/%.odb
 # Inputs that make a stage run again when their content changes
 # The RTL files are those that the last synthesis read, the top and the headers.
 SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) flow/platform.mk $(RTL_DIR)/$(TOP).v $(wildcard $(RTL_DIR)/*.vh) \
-  $$(cat $(BUILD_DIR)/synth.sources 2>/dev/null)
-SYNTH_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(SYNTH_DONT_USE)
-LAYOUT_INPUTS = flow/common.tcl flow/$(LEVEL).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOKS)
+  $(SYNTH_MACRO_LIBS) $$(cat $(BUILD_DIR)/synth.sources 2>/dev/null)
+SYNTH_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES)
+LAYOUT_INPUTS = flow/common.tcl flow/$(LEVEL).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOKS) $(MACRO_LEFS) $(MACRO_LIBS_SS)
 LAYOUT_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(LAYOUT_DONT_USE) $(SCAN_MAP)
 
 $(BUILD_DIR)/keys/synth.key: FORCE
@@ -61,8 +92,8 @@ $(output_synth): $(BUILD_DIR)/keys/synth.key
 
 # Layout stages, each keyed on the content of the one before
 define layout_stage
-$(BUILD_DIR)/keys/$(1).key: FORCE | $(output_$(previous_$(1)))
-	@STAMP_WORDS='$$(LAYOUT_WORDS)' flow/stamp.sh $$@ $$(LAYOUT_INPUTS) flow/$(1).tcl $(output_$(previous_$(1)))
+$(BUILD_DIR)/keys/$(1).key: FORCE | $(output_$(previous_$(1))) $(MACRO_LEFS) $(MACRO_LIBS_SS)
+	@STAMP_WORDS='$$(LAYOUT_WORDS)' flow/stamp.sh $$@ $$(LAYOUT_INPUTS) $(call stage_script,$(1)) $(output_$(previous_$(1)))
 
 $(output_$(1)): $(BUILD_DIR)/keys/$(1).key | $(output_$(previous_$(1)))
 	@echo "== $(1) $(LEVEL)"
@@ -78,6 +109,32 @@ image: $(BUILD_DIR)/detail_place.png
 $(BUILD_DIR)/detail_place.png: $(output_detail_place)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/detail_place.def IMAGE_FILE=$@ \
 	  openroad -exit -no_splash flow/image.tcl > $(BUILD_DIR)/logs/image.log 2>&1
+
+# Abstract and timing views of the level, one corner a session, typical too
+# The views' SDC leaves out set_driving_cell, whose slow-library driver the
+# model would count into every arc.
+VIEW_SOURCE ?= detail_place
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEW_SDC := $(VIEWS_DIR)/$(LEVEL).views.sdc
+VIEW_FILES := $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_ss.lib $(VIEWS_DIR)/$(LEVEL)_ff.lib $(VIEWS_DIR)/$(LEVEL)_tt.lib
+export VIEWS_DIR VIEW_SOURCE
+views: $(VIEW_FILES)
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v "^ *set_driving_cell" $< > $@
+$(VIEW_FILES) &: $(output_$(VIEW_SOURCE)) $(VIEW_SDC) flow/views.tcl flow/common.tcl
+	@echo "== views $(LEVEL) from $(VIEW_SOURCE)"
+	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=SS $(call layout_cmd,views,views_ss)
+	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=FF $(call layout_cmd,views,views_ff)
+	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=TT $(call layout_cmd,views,views_tt)
+	@ls $(VIEW_FILES)
+
+# The tile's views for the top, made when missing
+# After a change to the tile, run make views LEVEL=tce_tile to bring them up to date.
+ifneq ($(LEVEL),tce_tile)
+$(TILE_VIEWS_DIR)/%:
+	$(MAKE) --no-print-directory LEVEL=tce_tile views
+endif
 
 # Flow check for CI, through global placement, then the equivalence of its netlist
 ci-flow: $(output_global_place)
@@ -96,8 +153,9 @@ equivalence: $(output_scan_stitch)
 early-def: $(output_detail_place)
 	@echo "$(BUILD_DIR)/detail_place.def"
 
-early: early-def
-	signoff run -j $(NUM_THREADS) signoff/$(LEVEL).toml --early $(BUILD_DIR)/detail_place.def
+# The top is judged on its synthesized netlist, the tile on its placed DEF
+early: $(output_$(EARLY_STAGE))
+	signoff run -j $(NUM_THREADS) signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -61,6 +61,9 @@ proc result {name faults} {
 result "constraints that match nothing" $unmatched
 
 # Unconstrained endpoints, unclocked registers and loops
+# Timing is brought up to date first, so that the timer's notes on macro
+# models stay out of the check's own text.
+worst_slack -max
 with_output_to_variable text { check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks }
 result "unconstrained endpoints, unclocked registers, loops" [lsearch -all -inline -not [split [string trim $text] \n] {}]
 

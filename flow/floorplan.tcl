@@ -40,48 +40,6 @@ source $::env(TRACKS_TCL)
 # Place well taps and end caps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 
-# Track positions of a layer in microns, along its preferred direction
-proc track_positions {layer_name} {
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid [[ord::get_db_block] findTrackGrid $layer]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    set positions [$grid getGridY]
-  } else {
-    set positions [$grid getGridX]
-  }
-  return [lmap position $positions { expr {$position / double($::dbu)} }]
-}
-
-# Index of the track nearest a position
-proc nearest_track {tracks position} {
-  set best 0
-  set index 0
-  foreach track $tracks {
-    if {abs($track - $position) < abs([lindex $tracks $best] - $position)} {
-      set best $index
-    }
-    incr index
-  }
-  return $best
-}
-
-# Ports of a pattern in bit order
-proc ports_in_order {pattern} {
-  set names [lmap port [get_ports $pattern] { get_full_name $port }]
-  if {![llength $names]} {
-    error "no port matches $pattern"
-  }
-  return [lsort -command compare_bits $names]
-}
-proc compare_bits {a b} {
-  regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a bit_a
-  regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b bit_b
-  if {$base_a ne $base_b} {
-    return [string compare $base_a $base_b]
-  }
-  return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
-}
-
 # Stack the west ports on the middle of the side edges
 set west_ports {}
 foreach pattern $west_stack {
@@ -109,12 +67,6 @@ foreach west $west_ports {
 }
 
 # Put clock, reset and scan enable at the middle of the south edge, clear of the straps
-proc on_strap {x} {
-  set core_x [expr {$x - $::core_margin_x - $::strap_offset}]
-  set pair [expr {$::strap_width * 2 + $::strap_spacing}]
-  set within [expr {fmod($core_x, $::strap_pitch)}]
-  return [expr {$within > -0.3 && $within < $pair + 0.3 || $within > $::strap_pitch - 0.3}]
-}
 set south_tracks [track_positions $south_pin_layer]
 set pin_width [expr {[[$tech findLayer $south_pin_layer] getWidth] / double($dbu)}]
 set index [expr {[nearest_track $south_tracks [expr {$die_width / 2}]] - ([llength $south_pins] - 1) * $south_pin_tracks / 2}]

@@ -1,7 +1,7 @@
 # Layout picture of a stage, in openroad
 
 read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)

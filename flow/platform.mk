@@ -15,6 +15,7 @@ lib_files = $(foreach vt,$(VT_NAMES), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export LIBS_SS := $(call lib_files,SS)
 export LIBS_FF := $(call lib_files,FF)
+export LIBS_TT := $(call lib_files,TT)
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -38,3 +39,7 @@ export LAYOUT_DONT_USE := $(DONT_USE_COMMON) $(DONT_USE_FLOP_VT) ICG*
 export SCAN_MAP := DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L \
                    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
                    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+
+# SRAM macro, typical view only
+export SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib

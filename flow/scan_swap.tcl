@@ -44,10 +44,10 @@ foreach inst [$block getInsts] {
 global_connect
 puts "swapped $swapped flops for scan flops"
 
-# Check that no flop without a scan twin is left
+# Check that no flop without a scan twin is left, macros aside
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDF* [$master getName]] && ![string match ICG* [$master getName]]} {
     error "[$inst getName] ([$master getName]) has no scan twin"
   }
 }

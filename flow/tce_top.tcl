@@ -1,0 +1,81 @@
+# Engine top floorplan and scan plan
+
+# Die and core
+# The die steps keep the tiles, whose outlines are multiples of the same
+# steps, on the sites, rows and M4 and M5 tracks of the top.
+set core_margin_x 2.16
+set core_margin_y 0.54
+set die_step_x 0.432
+set die_step_y 2.16
+set place_density 0.60
+set place_overflow 0.02
+set placed_repair 1
+
+# Tile row
+set tile_master tce_tile
+set tile_pattern u_tile*
+set tile_channel 8.0
+set strip_height 8.0
+
+# SRAMs and the logic at the ends of the row
+# Each end is sized from its share of the synthesized registers, and its
+# logic channel is kept wide enough for the SRAM pins on both sides.
+set sram_master fakeram_256x128
+set input_ram_pattern u_in_ram*
+set output_ram_pattern u_out_ram*
+set west_units {u_writer u_config_queue u_feeder u_reset_sync core_rst_n}
+set east_units {u_collector u_record_fifo u_reader}
+set end_utilisation 0.50
+# The SRAM has a typical view only: paths are budgeted at 1.4 times its
+# figures, of which the SDC's derate covers 1.1
+set typical_macro fakeram_256x128
+set typical_budget {1.4 1.1}
+set end_channel_min 20.0
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_layer M7
+
+# Power grid
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+# Straps above the tiles, each layer as {width spacing pitch offset}
+set upper_straps {
+  M6 {0.288 0.096 5.4 1.0}
+  M7 {0.544 0.128 10.8 2.0}
+  M8 {1.6 1.0 21.6 4.0}
+  M9 {1.6 1.0 21.6 8.0}
+}
+set supply_pin_layer M9
+# M5 straps over the SRAMs, across their M4 supply stripes
+set sram_strap_pitch 2.16
+# Bumps on a square grid, VDD and VSS in alternate columns, each on the
+# nearest M9 strap of its net
+set bump_pitch 43.2
+
+# Pins
+set side_pin_layer M4
+set south_pin_layer M5
+set side_pin_length 0.3
+set side_pin_tracks 2
+set south_pin_tracks 20
+# Side ports from the bottom of the stack up, bits in order; chains 0 and 1
+# enter low and 2 and 3 high, as at the tile's west edge.
+set west_stack {scan_in[0] scan_in[1] s_axis_tdata* s_axis_tuser s_axis_tvalid s_axis_tready scan_in[2] scan_in[3]}
+set east_stack {scan_out[0] scan_out[1] m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid m_axis_tready scan_out[2] scan_out[3]}
+# South ports from west to east, clk in the middle
+set south_pins {rst_n clk scan_en}
+
+# Scan
+# The top's own flops join the four chains at the two ends of the row.
+set scan_chains 4
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_end_inverter INVx2_ASAP7_75t_L
+set scan_end_buffer BUFx2_ASAP7_75t_L

@@ -1,0 +1,86 @@
+# Engine top scan stitch by location
+
+source flow/common.tcl
+load_design global_place
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# Find the tiles at the two ends of the row
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $tile_master" $tile_pattern] { get_full_name $cell }]]
+set first_tile [$block findInst [lindex $tiles 0]]
+set last_tile [$block findInst [lindex $tiles end]]
+set row_middle [expr {([[$first_tile getBBox] xMin] + [[$last_tile getBBox] xMax]) / 2}]
+
+# Split the top's scan flops at the middle of the row
+set west {}
+set east {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[lindex $flop 1] < $row_middle} {
+    lappend west $flop
+  } else {
+    lappend east $flop
+  }
+}
+puts "stitching [llength $west] west and [llength $east] east scan flops into $scan_chains chains"
+
+# Extent of a group of flops in x, as {x_min width}
+proc extent {flops} {
+  set xs [lmap flop $flops { lindex $flop 1 }]
+  set low [tcl::mathfunc::min {*}$xs]
+  return [list $low [expr {[tcl::mathfunc::max {*}$xs] - $low}]]
+}
+set west_bands [scan_bands $west $scan_chains {*}[extent $west]]
+set east_bands [scan_bands $east $scan_chains {*}[extent $east]]
+
+# Write each chain's order: the west flops, the tiles' own chains, the east flops
+set chain_file [open $build/scan_chains.txt w]
+puts $chain_file "# chain part position instance stored_inverted"
+puts $chain_file "# part tiles is the tiles' own chains, west to east, which pass their input on uninverted"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach part {west east} {
+    set position 0
+    foreach inst [lindex [set ${part}_bands] $chain] {
+      puts $chain_file "$chain $part $position [$inst getName] [expr {$position % 2}]"
+      incr position
+    }
+    if {$part eq "west"} {
+      puts $chain_file "$chain tiles 0 [join $tiles ,] 0"
+    }
+  }
+}
+close $chain_file
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  # Join scan_in through the west flops to the first tile
+  set tile_in [$first_tile findITerm "$scan_in_port\[$chain\]"]
+  set old [$tile_in getNet]
+  $tile_in disconnect
+  set west_net [stitch_chain [port_net "$scan_in_port\[$chain\]"] [lindex $west_bands $chain] "scan_west_driver_$chain"]
+  $tile_in connect $west_net
+  if {$old ne "NULL"} {
+    drop_if_unread $old
+  }
+
+  # Join the last tile through the east flops to scan_out
+  # The tile's own net is read by the first east flop before the port
+  # leaves it, so the tile never drives a net that nothing reads.
+  set out_bterm [$block findBTerm "$scan_out_port\[$chain\]"]
+  set tile_net [output_net $last_tile "$scan_out_port\[$chain\]"]
+  set old [$out_bterm getNet]
+  $out_bterm disconnect
+  set east_net [stitch_chain $tile_net [lindex $east_bands $chain] "scan_east_driver_$chain"]
+  $out_bterm connect $east_net
+  if {$old ne "NULL" && $old ne $tile_net} {
+    drop_if_unread $old
+  }
+  puts "chain $chain: [llength [lindex $west_bands $chain]] west and [llength [lindex $east_bands $chain]] east flops"
+}
+global_connect
+
+save_design scan_stitch
