@@ -1,0 +1,6 @@
+--timescale 1ns/1ps
+../../models/fakeram_256x128.v
+../../../rtl/tce_sram_256x128.v
+../../../rtl/tce_fifo.v
+../../../rtl/tce_stream_reader.v
+tb_tce_stream_reader.sv
