@@ -22,7 +22,7 @@ module tce_axis (
   wire [31:0] at = {{(32 - STEP_BITS){1'b0}}, step};
 
   // Mark every bit below the top bit of the magnitude
-  function [29:0] magnitude_mask;
+  function automatic [29:0] magnitude_mask;
     input [29:0] value;
     reg   [29:0] ones;
     reg   [29:0] mask;
@@ -42,7 +42,7 @@ module tce_axis (
   endfunction
 
   // Shift right until the magnitude fits in eleven bits
-  function [11:0] fit_axis;
+  function automatic [11:0] fit_axis;
     input [29:0] value;
     input [29:0] mask;
     reg   [4:0]  shift;
@@ -61,7 +61,7 @@ module tce_axis (
   endfunction
 
   // Find the entry of each matrix position in the upper triangle
-  function [3:0] entry_number;
+  function automatic [3:0] entry_number;
     input [1:0] row;
     input [1:0] column;
     reg   [1:0] low;

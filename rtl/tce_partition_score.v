@@ -39,7 +39,7 @@ module tce_partition_score (
   wire [31:0] at = {{(32 - STEP_BITS){1'b0}}, step};
 
   // BC7 two-subset shapes, bit i set when texel i is in subset 1
-  function [15:0] shape_mask;
+  function automatic [15:0] shape_mask;
     input [3:0] shape;
     begin
       case (shape)
@@ -64,7 +64,7 @@ module tce_partition_score (
   endfunction
 
   // Texels in subset 0
-  function [3:0] subset_size;
+  function automatic [3:0] subset_size;
     input [3:0] shape;
     begin
       case (shape)
@@ -80,7 +80,7 @@ module tce_partition_score (
   endfunction
 
   // Square a magnitude from its partial products, each pair of bits once
-  function [27:0] square;
+  function automatic [27:0] square;
     input [13:0] value;
     reg   [27:0] row;
     integer      bit_number;
@@ -96,7 +96,7 @@ module tce_partition_score (
   // Multiply by 65536 / (n0 * n1), rounded down, as a sum of shifts
   // The weights are 1024, 1092 = 1024 + 64 + 4, 1680 = 1024 + 512 + 128 + 16 and
   // 1365 = 1024 + 256 + 64 + 16 + 4 + 1.
-  function [2:0] weight_class;
+  function automatic [2:0] weight_class;
     input [3:0] shape;
     reg         middle;
     reg         wide;
@@ -109,7 +109,7 @@ module tce_partition_score (
     end
   endfunction
 
-  function [39:0] weigh;
+  function automatic [39:0] weigh;
     input [29:0] energy;
     input [2:0]  weights;
     begin

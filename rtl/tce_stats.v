@@ -21,7 +21,7 @@ module tce_stats (
   localparam integer SUBTRACT_FIRST = SUMS_READY + 2;
 
   // Number the covariance entries along the rows of the upper triangle
-  function [1:0] pair_first;
+  function automatic [1:0] pair_first;
     input [3:0] pair;
     begin
       case (pair)
@@ -33,7 +33,7 @@ module tce_stats (
     end
   endfunction
 
-  function [1:0] pair_second;
+  function automatic [1:0] pair_second;
     input [3:0] pair;
     begin
       case (pair)
