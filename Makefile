@@ -44,7 +44,7 @@ export MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SYNTH_BLACKBOXES SYN
 # Script of a stage: flow/top_STAGE.tcl where the level has its own
 stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
 
-.PHONY: all synth floorplan place check equivalence ci-flow early-def early image views clean-level FORCE
+.PHONY: all synth floorplan place check equivalence ci-flow early-def early image record-picture views clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -110,6 +110,12 @@ $(BUILD_DIR)/detail_place.png: $(output_detail_place)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/detail_place.def IMAGE_FILE=$@ \
 	  openroad -exit -no_splash flow/image.tcl > $(BUILD_DIR)/logs/image.log 2>&1
 
+# Small picture of the placed level for the run records
+RECORD_PICTURE_RESOLUTION ?= 0.25
+record-picture: $(output_detail_place)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/detail_place.def IMAGE_FILE=runs/$(LEVEL)_placed.png \
+	  IMAGE_RESOLUTION=$(RECORD_PICTURE_RESOLUTION) openroad -exit -no_splash flow/image.tcl > $(BUILD_DIR)/logs/record_picture.log 2>&1
+
 # Abstract and timing views of the level, one corner a session, typical too
 # The views' SDC leaves out set_driving_cell, whose slow-library driver the
 # model would count into every arc.
@@ -167,3 +173,24 @@ check: $(output_detail_place)
 
 # Testbench runs
 -include tb/bench.mk tools/bench.mk
+
+# Unit tests of the RTL against the reference model, one line each
+UNIT_TESTS := $(sort $(notdir $(patsubst %/files.f,%,$(wildcard tests/unit/*/files.f))))
+unit_command = $(if $(wildcard tests/unit/$(1)/run.sh),tests/unit/$(1)/run.sh,tests/unit/run_top_test.sh $(1))
+
+.PHONY: unit ci
+unit:
+	@mkdir -p build/unit
+	@passed=0; failed=0; \
+	$(foreach test,$(UNIT_TESTS), \
+	  if $(call unit_command,$(test)) > build/unit/$(test).log 2>&1; then \
+	    passed=$$((passed + 1)); echo "pass $(test): $$(grep -h 'passed,' build/unit/$(test).log | tail -n 1)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $(test)"; tail -n 5 build/unit/$(test).log; \
+	  fi;) \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Everything that CI runs, with a closing count of the steps
+ci:
+	scripts/ci.sh

@@ -216,6 +216,12 @@ For example, with 1-block strips and ``m_axis_tready`` low, 32 blocks wait at th
 and 32 strips at the input, and ``s_axis_tready`` then falls on the first beat of the 33rd
 input strip. Nothing is lost or reordered in any case.
 
+``s_axis_tready`` is low exactly when the next texel beat could not be stored, so it falls
+on the first beat that finds its ring word occupied or the strip queue full, and a
+configuration packet that arrives while it is low waits like any other beat. Once
+``m_axis_tready`` rises again after a stall, the engine sends at most one block every two
+cycles until the output buffer is empty.
+
 Throughput and latency
 ----------------------
 
@@ -223,7 +229,9 @@ Each of the eight tiles encodes one block in a block time of ``BLOCK_CYCLES`` cy
 at ``LANES`` = 2), whatever the data or the format. Blocks go to the tiles round robin, so
 the engine sustains one block every ``BLOCK_CYCLES`` / 8 cycles (32 at ``LANES`` = 2, that
 is 500 Mtexel/s at 1.0 GHz), provided that the source supplies four beats a block and
-``m_axis_tready`` is high.
+``m_axis_tready`` is high. After reset the first eight blocks start four cycles apart, one
+to each tile, and later blocks follow at the block time of their tile, so the rate is an
+average over eight blocks.
 
 The latency of a block is counted from the rising edge at which ``u_in_ram0`` samples the
 read of the block's row 0 to the rising edge at which an output SRAM samples the write of

@@ -5,4 +5,9 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -resolution 0.05 $::env(IMAGE_FILE)
+# Draw at the requested scale, in um a pixel
+set resolution 0.05
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)
