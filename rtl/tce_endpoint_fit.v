@@ -3,6 +3,7 @@
 module tce_endpoint_fit (
   input          clk,
   input          rst_n,
+  input          scan_en,
   input          start,
   input  [511:0] texels,
   input          format,
@@ -21,12 +22,12 @@ module tce_endpoint_fit (
 
   // Offsets from the start of a slot's setup, in cycles
   localparam integer SETUP_ORIGIN = FIT_LEAD_CYCLES - 10;
-  localparam integer ISSUE_OFFSET = 9;
+  localparam integer ISSUE_OFFSET = 10;
   localparam integer SOLVE_OFFSET = FIT_PASS_CYCLES + 15;
   localparam integer ERROR_OFFSET = FIT_PASS_CYCLES + 18;
   localparam integer SLOTS = 12;
   localparam integer REFIT_SLOTS = 8;
-  localparam [8:0]   FIT_LAST_STEP = FIT_CYCLES - 1;
+  localparam [8:0]   FIT_LAST_STEP = FIT_CYCLES[8:0] - 9'd1;
 
   integer i;
   integer j;
@@ -34,7 +35,7 @@ module tce_endpoint_fit (
   integer c;
   genvar  g;
 
-  function [15:0] shape_mask;
+  function automatic [15:0] shape_mask;
     input [3:0] shape;
     begin
       case (shape)
@@ -61,17 +62,17 @@ module tce_endpoint_fit (
   // Count the block schedule
   reg [8:0]  step;
   reg        busy;
-  reg        done;
   reg [15:0] mask_first;
   reg [15:0] mask_second;
+  reg        held_format;
+  reg [3:0]  held_first;
+  reg [3:0]  held_second;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= 9'd0;
-      done <= 1'b0;
     end else begin
-      done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
         step <= 9'd1;
@@ -79,14 +80,27 @@ module tce_endpoint_fit (
         step <= step + 9'd1;
         if (step == FIT_LAST_STEP) begin
           busy <= 1'b0;
-          done <= 1'b1;
         end
       end
     end
-    if (start) begin
-      mask_first <= shape_mask(shape_first);
-      mask_second <= shape_mask(shape_second);
-    end
+  end
+
+  wire block_clk;
+
+  tce_clock_gate block_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always @(posedge block_clk) begin
+    mask_first <= shape_mask(shape_first);
+    mask_second <= shape_mask(shape_second);
+    held_format <= format;
+    held_first <= shape_first;
+    held_second <= shape_second;
   end
 
   // Start one slot every FIT_SLOT_CYCLES, candidates in turn
@@ -128,22 +142,30 @@ module tce_endpoint_fit (
   end
 
   // Hold the quantized endpoints of every candidate
-  reg [31:0] bc1_codes;
-  reg [55:0] mode6_codes;
-  reg [1:0]  mode6_pbits;
-  reg [71:0] first_codes;
-  reg [1:0]  first_pbits;
-  reg [71:0] second_codes;
-  reg [1:0]  second_pbits;
+  reg  [31:0] bc1_codes;
+  reg  [55:0] mode6_codes;
+  reg  [1:0]  mode6_pbits;
+  reg  [35:0] first_low_codes;
+  reg         first_low_pbit;
+  reg  [35:0] first_high_codes;
+  reg         first_high_pbit;
+  reg  [35:0] second_low_codes;
+  reg         second_low_pbit;
+  reg  [35:0] second_high_codes;
+  reg         second_high_pbit;
+  wire [71:0] first_codes = {first_high_codes, first_low_codes};
+  wire [1:0]  first_pbits = {first_high_pbit, first_low_pbit};
+  wire [71:0] second_codes = {second_high_codes, second_low_codes};
+  wire [1:0]  second_pbits = {second_high_pbit, second_low_pbit};
 
-  function [23:0] expand565;
+  function automatic [23:0] expand565;
     input [15:0] code;
     begin
       expand565 = {code[4:0], code[4:2], code[10:5], code[10:9], code[15:11], code[15:13]};
     end
   endfunction
 
-  function [63:0] mode1_colors;
+  function automatic [63:0] mode1_colors;
     input [35:0] codes;
     input        pbit;
     integer      e;
@@ -188,18 +210,21 @@ module tce_endpoint_fit (
   // Set up each pass from its candidate's endpoints
   wire [87:0]  directions;
   wire [63:0]  lows;
-  wire [329:0] thresholds;
+  wire [284:0] thresholds;
+  wire [41:0]  bases;
   wire [71:0]  bc1_palette;
 
   tce_fit_setup setup (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(slot_start),
     .candidate(slot_number[1:0]),
     .colors(colors),
     .directions(directions),
     .lows(lows),
     .thresholds(thresholds),
+    .bases(bases),
     .bc1_palette(bc1_palette)
   );
 
@@ -267,7 +292,8 @@ module tce_endpoint_fit (
   wire [LANES - 1:0] sum_first;
   wire [LANES - 1:0] sum_pass3;
   wire [1:0]         sum_candidate [0:LANES - 1];
-  wire [LANES - 1:0] sum_subset;
+  wire [1:0]         sum_member [0:LANES - 1];
+  wire [LANES - 1:0] sum_alpha;
   wire [3:0]         sum_index [0:LANES - 1];
   wire [3:0]         sum_position [0:LANES - 1];
   wire [6:0]         sum_weight [0:LANES - 1];
@@ -293,12 +319,14 @@ module tce_endpoint_fit (
         .directions(directions),
         .lows(lows),
         .thresholds(thresholds),
+        .bases(bases),
         .bc1_palette(bc1_palette),
         .sum_valid(sum_valid[g]),
         .sum_first(sum_first[g]),
         .sum_pass3(sum_pass3[g]),
         .sum_candidate(sum_candidate[g]),
-        .sum_subset(sum_subset[g]),
+        .sum_member(sum_member[g]),
+        .sum_alpha(sum_alpha[g]),
         .sum_index(sum_index[g]),
         .sum_position(sum_position[g]),
         .sum_weight(sum_weight[g]),
@@ -338,13 +366,13 @@ module tce_endpoint_fit (
         product_next[s][c] = sum_first[0] ? 18'd0 : product_sum[s][c];
       end
       for (j = 0; j < LANES; j = j + 1) begin
-        member = sum_valid[j] && (sum_candidate[j] == 2'd1 || sum_subset[j] == s[0]);
+        member = sum_member[j][s];
         if (member) begin
           count_next[s] = count_next[s] + 5'd1;
           weight_next[s] = weight_next[s] + {4'd0, sum_weight[j]};
           square_next[s] = square_next[s] + {4'd0, sum_weight_square[j]};
           for (c = 0; c < 3; c = c + 1) begin
-            source = (s == 1 && c == 0 && sum_candidate[j] == 2'd1) ? 2'd3 : c[1:0];
+            source = (s == 1 && c == 0 && sum_alpha[j]) ? 2'd3 : c[1:0];
             texel_next[s][c] = texel_next[s][c] + {4'd0, sum_texel[j][8 * source +: 8]};
             product_next[s][c] = product_next[s][c] + {2'd0, sum_products[j][16 * source +: 16]};
           end
@@ -353,44 +381,94 @@ module tce_endpoint_fit (
     end
   end
 
-  always @(posedge clk) begin
-    if (sum_valid[0]) begin
-      for (s = 0; s < 2; s = s + 1) begin
-        count_sum[s] <= count_next[s];
-        weight_sum[s] <= weight_next[s];
-        square_sum[s] <= square_next[s];
-        for (c = 0; c < 3; c = c + 1) begin
-          texel_sum[s][c] <= texel_next[s][c];
-          product_sum[s][c] <= product_next[s][c];
-        end
+  wire sum_clk;
+
+  tce_clock_gate sum_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(sum_valid[0]),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always @(posedge sum_clk) begin
+    for (s = 0; s < 2; s = s + 1) begin
+      count_sum[s] <= count_next[s];
+      weight_sum[s] <= weight_next[s];
+      square_sum[s] <= square_next[s];
+      for (c = 0; c < 3; c = c + 1) begin
+        texel_sum[s][c] <= texel_next[s][c];
+        product_sum[s][c] <= product_next[s][c];
       end
     end
   end
 
-  // Record the final positions of every candidate
-  reg [31:0] bc1_positions;
-  reg [63:0] mode6_positions;
-  reg [47:0] first_positions;
-  reg [47:0] second_positions;
+  // Shift the final positions of each candidate in, LANES texels a cycle
+  localparam integer RECORD_TEXELS = FIT_PASS_CYCLES * LANES;
 
-  always @(posedge clk) begin
-    for (j = 0; j < LANES; j = j + 1) begin
-      if (sum_valid[j] && sum_pass3[j]) begin
-        case (sum_candidate[j])
-          2'd0:    bc1_positions[2 * sum_index[j] +: 2] <= sum_position[j][1:0];
-          2'd1:    mode6_positions[4 * sum_index[j] +: 4] <= sum_position[j];
-          2'd2:    first_positions[3 * sum_index[j] +: 3] <= sum_position[j][2:0];
-          default: second_positions[3 * sum_index[j] +: 3] <= sum_position[j][2:0];
-        endcase
+  wire [2:0] record_enable;
+
+  // Record BC1 or mode 6 in the same place, as the format needs only one of them
+  assign record_enable[0] = sum_valid[0] && sum_pass3[0] && sum_candidate[0] == {1'b0, held_format};
+  assign record_enable[1] = sum_valid[0] && sum_pass3[0] && sum_candidate[0] == 2'd2;
+  assign record_enable[2] = sum_valid[0] && sum_pass3[0] && sum_candidate[0] == 2'd3;
+
+  wire [4 * RECORD_TEXELS - 1:0] wide_record;
+  wire [3 * RECORD_TEXELS - 1:0] first_record;
+  wire [3 * RECORD_TEXELS - 1:0] second_record;
+
+  generate
+    for (g = 0; g < 3; g = g + 1) begin : records
+      localparam integer WIDTH = (g == 0) ? 4 : 3;
+
+      wire                               record_clk;
+      reg  [WIDTH * LANES - 1:0]         arriving;
+      reg  [WIDTH * RECORD_TEXELS - 1:0] positions;
+
+      always @(*) begin
+        for (j = 0; j < LANES; j = j + 1) begin
+          arriving[WIDTH * j +: WIDTH] = sum_position[j][WIDTH - 1:0];
+        end
       end
+
+      tce_clock_gate record_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(record_enable[g]),
+        .scan_en(scan_en),
+        .gated_clk(record_clk)
+      );
+
+      always @(posedge record_clk) begin
+        positions <= {arriving, positions[WIDTH * RECORD_TEXELS - 1:WIDTH * LANES]};
+      end
+
+      if (g == 0) begin : wide
+        assign wide_record = positions;
+      end else if (g == 1) begin : first
+        assign first_record = positions;
+      end else begin : second
+        assign second_record = positions;
+      end
+    end
+  endgenerate
+
+  reg [31:0] bc1_positions;
+  wire [63:0] mode6_positions = wide_record[63:0];
+  wire [47:0] first_positions = first_record[47:0];
+  wire [47:0] second_positions = second_record[47:0];
+
+  always @(*) begin
+    for (i = 0; i < 16; i = i + 1) begin
+      bc1_positions[2 * i +: 2] = wide_record[4 * i +: 2];
     end
   end
 
   // Accumulate the final pass error
   reg [21:0] error_sum;
   reg [21:0] error_next;
-  reg [87:0] errors;
   reg [3:0]  error_slot;
+  wire [1:0] error_candidate = error_slot[1:0] - 2'd1;
 
   always @(*) begin
     error_next = error_first[0] ? 22'd0 : error_sum;
@@ -401,10 +479,18 @@ module tce_endpoint_fit (
     end
   end
 
-  always @(posedge clk) begin
-    if (error_valid[0]) begin
-      error_sum <= error_next;
-    end
+  wire error_clk;
+
+  tce_clock_gate error_gate (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(error_valid[0]),
+    .scan_en(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always @(posedge error_clk) begin
+    error_sum <= error_next;
   end
 
   always @(posedge clk) begin
@@ -413,8 +499,19 @@ module tce_endpoint_fit (
     end else if (slot_delay[ERROR_OFFSET]) begin
       error_slot <= error_slot + 4'd1;
     end
-    if (slot_delay[ERROR_OFFSET] && error_slot >= REFIT_SLOTS[3:0]) begin
-      errors[22 * error_slot[1:0] +: 22] <= error_sum;
+  end
+
+  // Decide a cycle early which candidate's error to keep, so that the gates see registers
+  reg [2:0] error_store;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      error_store <= 3'd0;
+    end else begin
+      for (j = 0; j < 3; j = j + 1) begin
+        error_store[j] <= slot_delay[ERROR_OFFSET - 1] && error_slot >= REFIT_SLOTS[3:0] + 4'd1
+                          && error_candidate == j[1:0];
+      end
     end
   end
 
@@ -423,7 +520,7 @@ module tce_endpoint_fit (
   wire        solve_load = slot_delay[SOLVE_OFFSET] && solve_slot < REFIT_SLOTS[3:0];
   wire [47:0] solved [0:1];
   wire [1:0]  singular;
-  wire [1:0]  solved_ready;
+  wire [1:0]  solved_finishing;
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
@@ -438,6 +535,7 @@ module tce_endpoint_fit (
       tce_refit_solver solver (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .load(solve_load),
         .bc1(solve_slot[1:0] == 2'd0),
         .count(count_sum[g]),
@@ -447,37 +545,42 @@ module tce_endpoint_fit (
         .product_sums({product_sum[g][2], product_sum[g][1], product_sum[g][0]}),
         .endpoints(solved[g]),
         .singular(singular[g]),
-        .ready(solved_ready[g])
+        .finishing(solved_finishing[g])
       );
     end
   endgenerate
 
-  // Quantize the start endpoints, then each refit
-  reg  [3:0]  quantize_slot;
-  reg         quantize_pending;
-  reg  [1:0]  pending_candidate;
-  reg         pending_initial;
-  wire        initial_go = start || (busy && (step == 9'd1 || step == 9'd2 || step == 9'd4));
-  wire        quantize_go = initial_go || solved_ready[0];
-  wire [1:0]  go_candidate = start ? 2'd0 : (step == 9'd1) ? 2'd1 : (step == 9'd2) ? 2'd2 : (step == 9'd4) ? 2'd3 : quantize_slot[1:0];
-  wire        quantize_active = quantize_go || quantize_pending;
-  wire        quantize_subset = quantize_pending;
-  wire [1:0]  quantize_candidate = quantize_pending ? pending_candidate : go_candidate;
-  wire        quantize_initial = quantize_pending ? pending_initial : initial_go;
+  // Quantize the start endpoints, then each refit, from registered controls
+  reg        quantize_active;
+  reg        quantize_subset;
+  reg  [1:0] quantize_candidate;
+  reg        quantize_initial;
+  reg  [3:0] quantize_slot;
+  wire       initial_go = start || (busy && (step == 9'd1 || step == 9'd2 || step == 9'd4));
+  wire       quantize_go = initial_go || solved_finishing[0];
+  wire [1:0] go_candidate = start ? 2'd0 : (step == 9'd1) ? 2'd1 : (step == 9'd2) ? 2'd2
+                          : (step == 9'd4) ? 2'd3 : quantize_slot[1:0];
 
   always @(posedge clk) begin
     if (!rst_n || start) begin
       quantize_slot <= 4'd0;
-    end else if (solved_ready[0]) begin
+    end else if (solved_finishing[0]) begin
       quantize_slot <= quantize_slot + 4'd1;
     end
     if (!rst_n) begin
-      quantize_pending <= 1'b0;
+      quantize_active <= 1'b0;
+      quantize_subset <= 1'b0;
+    end else if (quantize_go) begin
+      quantize_active <= 1'b1;
+      quantize_subset <= 1'b0;
     end else begin
-      quantize_pending <= quantize_go && go_candidate[1];
+      quantize_active <= quantize_active && !quantize_subset && quantize_candidate[1];
+      quantize_subset <= 1'b1;
     end
-    pending_candidate <= go_candidate;
-    pending_initial <= initial_go;
+    if (quantize_go) begin
+      quantize_candidate <= go_candidate;
+      quantize_initial <= initial_go;
+    end
   end
 
   wire [47:0] bc1_input = quantize_initial ? bc1_start : solved[0];
@@ -492,81 +595,105 @@ module tce_endpoint_fit (
   wire        mode1_quantized_pbit;
 
   tce_quantize_bc1 quantize_bc1 (
-    .clk(clk),
     .endpoints(bc1_input),
     .codes(bc1_quantized)
   );
 
   tce_quantize_mode6 quantize_mode6 (
-    .clk(clk),
     .endpoints(mode6_input),
     .codes(mode6_quantized),
     .pbits(mode6_quantized_pbits)
   );
 
   tce_quantize_mode1 quantize_mode1 (
-    .clk(clk),
     .endpoints(mode1_input),
     .codes(mode1_quantized),
     .pbit(mode1_quantized_pbit)
   );
 
-  // Store the new codes unless the refit was singular
-  reg       store_valid;
-  reg [1:0] store_candidate;
-  reg       store_subset;
+  // Store the new codes unless the refit was singular, deciding a cycle ahead so that the
+  // gates see registers. The quantizers have no register, so the store takes their outputs.
+  wire       next_active = quantize_go || (quantize_active && !quantize_subset && quantize_candidate[1]);
+  wire       next_subset = !quantize_go;
+  wire [1:0] next_candidate = quantize_go ? go_candidate : quantize_candidate;
+  wire       next_keep = (quantize_go ? initial_go : quantize_initial) || !singular[next_subset];
+  wire       next_store = next_active && next_keep;
+  reg  [5:0] store_enable;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      store_valid <= 1'b0;
+      store_enable <= 6'd0;
     end else begin
-      store_valid <= quantize_active && (quantize_initial || !singular[quantize_subset]);
-    end
-    store_candidate <= quantize_candidate;
-    store_subset <= quantize_subset;
-  end
-
-  always @(posedge clk) begin
-    if (store_valid) begin
-      case (store_candidate)
-        2'd0: begin
-          bc1_codes <= bc1_quantized;
-        end
-        2'd1: begin
-          mode6_codes <= mode6_quantized;
-          mode6_pbits <= mode6_quantized_pbits;
-        end
-        2'd2: begin
-          first_codes[36 * store_subset +: 36] <= mode1_quantized;
-          first_pbits[store_subset] <= mode1_quantized_pbit;
-        end
-        default: begin
-          second_codes[36 * store_subset +: 36] <= mode1_quantized;
-          second_pbits[store_subset] <= mode1_quantized_pbit;
-        end
-      endcase
+      store_enable[0] <= next_store && next_candidate == 2'd0;
+      store_enable[1] <= next_store && next_candidate == 2'd1;
+      store_enable[2] <= next_store && next_candidate == 2'd2 && !next_subset;
+      store_enable[3] <= next_store && next_candidate == 2'd2 && next_subset;
+      store_enable[4] <= next_store && next_candidate == 2'd3 && !next_subset;
+      store_enable[5] <= next_store && next_candidate == 2'd3 && next_subset;
     end
   end
 
-  // Choose the BC7 mode and pack the block
-  wire [1:0]   choice;
-  wire [127:0] packed_block;
-  reg  [127:0] block;
-  reg          block_valid;
+  wire [5:0] store_clk;
+
+  generate
+    for (g = 0; g < 6; g = g + 1) begin : stores
+      tce_clock_gate store_gate (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(store_enable[g]),
+        .scan_en(scan_en),
+        .gated_clk(store_clk[g])
+      );
+    end
+  endgenerate
+
+  always @(posedge store_clk[0]) begin
+    bc1_codes <= bc1_quantized;
+  end
+
+  always @(posedge store_clk[1]) begin
+    mode6_codes <= mode6_quantized;
+    mode6_pbits <= mode6_quantized_pbits;
+  end
+
+  always @(posedge store_clk[2]) begin
+    first_low_codes <= mode1_quantized;
+    first_low_pbit <= mode1_quantized_pbit;
+  end
+
+  always @(posedge store_clk[3]) begin
+    first_high_codes <= mode1_quantized;
+    first_high_pbit <= mode1_quantized_pbit;
+  end
+
+  always @(posedge store_clk[4]) begin
+    second_low_codes <= mode1_quantized;
+    second_low_pbit <= mode1_quantized_pbit;
+  end
+
+  always @(posedge store_clk[5]) begin
+    second_high_codes <= mode1_quantized;
+    second_high_pbit <= mode1_quantized_pbit;
+  end
+
+  // Choose the BC7 mode and pack the block, which then holds until the next start
+  wire [1:0] choice;
+  reg        block_valid;
 
   tce_mode_select select (
     .clk(clk),
-    .errors(errors[87:22]),
-    .shape_first(shape_first),
-    .shape_second(shape_second),
+    .decide(error_store),
+    .error(error_sum),
+    .shape_first(held_first),
+    .shape_second(held_second),
     .choice(choice)
   );
 
   tce_pack pack (
-    .format(format),
+    .format(held_format),
     .choice(choice),
-    .shape_first(shape_first),
-    .shape_second(shape_second),
+    .shape_first(held_first),
+    .shape_second(held_second),
     .bc1_codes(bc1_codes),
     .bc1_positions(bc1_positions),
     .mode6_codes(mode6_codes),
@@ -578,7 +705,7 @@ module tce_endpoint_fit (
     .second_codes(second_codes),
     .second_pbits(second_pbits),
     .second_positions(second_positions),
-    .block(packed_block)
+    .block(result)
   );
 
   always @(posedge clk) begin
@@ -587,12 +714,8 @@ module tce_endpoint_fit (
     end else begin
       block_valid <= busy && step == FIT_LAST_STEP;
     end
-    if (busy && step == FIT_LAST_STEP) begin
-      block <= packed_block;
-    end
   end
 
-  assign result = block;
   assign result_valid = block_valid;
 
 endmodule

@@ -2,27 +2,30 @@
 
 module tce_mode_select (
   input            clk,
-  input  [65:0]    errors,
+  input  [2:0]     decide,
+  input  [21:0]    error,
   input  [3:0]     shape_first,
   input  [3:0]     shape_second,
   output reg [1:0] choice
 );
 
-  wire [21:0] mode6_error = errors[0 +: 22];
-  wire [21:0] first_error = errors[22 +: 22];
-  wire [21:0] second_error = errors[44 +: 22];
+  reg [21:0] best_error;
 
-  // Order the mode 1 candidates by shape, the first of equal errors wins
-  wire        second_lower = shape_second < shape_first;
-  wire [1:0]  lower = second_lower ? 2'd3 : 2'd2;
-  wire [1:0]  higher = second_lower ? 2'd2 : 2'd3;
-  wire [21:0] lower_error = second_lower ? second_error : first_error;
-  wire [21:0] higher_error = second_lower ? first_error : second_error;
-  wire [1:0]  mode1 = (higher_error < lower_error) ? higher : lower;
-  wire [21:0] mode1_error = (higher_error < lower_error) ? higher_error : lower_error;
+  // Keep the best candidate so far, taken in the order mode 6, first shape, second shape.
+  // Mode 1 wins a tie with mode 6, and the lower shape a tie between the two mode 1 shapes.
+  wire second_lower = shape_second < shape_first;
+  wire below = error < best_error;
+  wire equal = error == best_error;
+  wire wins = (choice == 2'd1) ? below || equal : below || (equal && second_lower);
 
   always @(posedge clk) begin
-    choice <= (mode6_error < mode1_error) ? 2'd1 : mode1;
+    if (decide[0]) begin
+      choice <= 2'd1;
+      best_error <= error;
+    end else if ((decide[1] || decide[2]) && wins) begin
+      choice <= decide[1] ? 2'd2 : 2'd3;
+      best_error <= error;
+    end
   end
 
 endmodule

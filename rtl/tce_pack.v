@@ -23,7 +23,7 @@ module tce_pack (
   integer c;
   integer s;
 
-  function [15:0] shape_mask;
+  function automatic [15:0] shape_mask;
     input [3:0] shape;
     begin
       case (shape)

@@ -12,13 +12,15 @@ module tce_projection_lane (
   input      [511:0] texels,
   input      [87:0] directions,
   input      [63:0] lows,
-  input      [329:0] thresholds,
+  input      [284:0] thresholds,
+  input      [41:0] bases,
   input      [71:0] bc1_palette,
   output reg        sum_valid,
   output reg        sum_first,
   output reg        sum_pass3,
   output reg [1:0]  sum_candidate,
-  output reg        sum_subset,
+  output reg [1:0]  sum_member,
+  output reg        sum_alpha,
   output reg [3:0]  sum_index,
   output reg [3:0]  sum_position,
   output reg [6:0]  sum_weight,
@@ -32,14 +34,15 @@ module tce_projection_lane (
 
   integer c;
 
-  // Fetch the texel
-  reg        valid1;
-  reg        first1;
-  reg        pass3_1;
-  reg [1:0]  candidate1;
-  reg        subset1;
-  reg [3:0]  index1;
-  reg [31:0] texel1;
+  // Fetch the texel and its subset direction
+  reg               valid1;
+  reg               first1;
+  reg               pass3_1;
+  reg [1:0]         candidate1;
+  reg               subset1;
+  reg [3:0]         index1;
+  reg [31:0]        texel1;
+  reg signed [10:0] direction1 [0:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -53,36 +56,12 @@ module tce_projection_lane (
     subset1 <= issue_subset;
     index1 <= issue_index;
     texel1 <= texels[issue_index * 32 +: 32];
-  end
-
-  // Multiply by the subset direction
-  reg               valid2;
-  reg               first2;
-  reg               pass3_2;
-  reg [1:0]         candidate2;
-  reg               subset2;
-  reg [3:0]         index2;
-  reg [31:0]        texel2;
-  reg signed [19:0] product2 [0:3];
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      valid2 <= 1'b0;
-    end else begin
-      valid2 <= valid1;
-    end
-    first2 <= first1;
-    pass3_2 <= pass3_1;
-    candidate2 <= candidate1;
-    subset2 <= subset1;
-    index2 <= index1;
-    texel2 <= texel1;
     for (c = 0; c < 4; c = c + 1) begin
-      product2[c] <= $signed({1'b0, texel1[8 * c +: 8]}) * $signed(directions[subset1 * 44 + c * 11 +: 11]);
+      direction1[c] <= directions[issue_subset * 44 + c * 11 +: 11];
     end
   end
 
-  // Sum the dot product
+  // Form the dot product with the subset direction, relative to the low color
   reg               valid3;
   reg               first3;
   reg               pass3_3;
@@ -90,22 +69,23 @@ module tce_projection_lane (
   reg               subset3;
   reg [3:0]         index3;
   reg [31:0]        texel3;
-  reg signed [21:0] dot3;
+  reg signed [20:0] dot3;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
     end else begin
-      valid3 <= valid2;
+      valid3 <= valid1;
     end
-    first3 <= first2;
-    pass3_3 <= pass3_2;
-    candidate3 <= candidate2;
-    subset3 <= subset2;
-    index3 <= index2;
-    texel3 <= texel2;
-    dot3 <= {{2{product2[0][19]}}, product2[0]} + {{2{product2[1][19]}}, product2[1]}
-          + {{2{product2[2][19]}}, product2[2]} + {{2{product2[3][19]}}, product2[3]};
+    first3 <= first1;
+    pass3_3 <= pass3_1;
+    candidate3 <= candidate1;
+    subset3 <= subset1;
+    index3 <= index1;
+    texel3 <= texel1;
+    dot3 <= $signed({1'b0, texel1[7:0]}) * direction1[0] + $signed({1'b0, texel1[15:8]}) * direction1[1]
+          + $signed({1'b0, texel1[23:16]}) * direction1[2] + $signed({1'b0, texel1[31:24]}) * direction1[3]
+          - $signed(bases[21 * subset1 +: 21]);
   end
 
   // Compare against the thresholds
@@ -114,13 +94,18 @@ module tce_projection_lane (
 
   always @(*) begin
     for (c = 0; c < 15; c = c + 1) begin
-      above[c] = dot3 > $signed(thresholds[c * 22 +: 22]);
+      above[c] = !dot3[20] && (dot3[19] || dot3[18:0] > thresholds[c * 19 +: 19]);
     end
     if (candidate3 == 2'd1) begin
       position[3] = above[7];
       position[2] = above[3] ^ above[7] ^ above[11];
       position[1] = above[1] ^ above[3] ^ above[5] ^ above[7] ^ above[9] ^ above[11] ^ above[13];
       position[0] = ^above;
+    end else if (candidate3 == 2'd0) begin
+      position[3] = 1'b0;
+      position[2] = 1'b0;
+      position[1] = above[1];
+      position[0] = ^above[2:0];
     end else if (subset3) begin
       position[3] = 1'b0;
       position[2] = above[11];
@@ -134,38 +119,14 @@ module tce_projection_lane (
     end
   end
 
-  reg        valid4;
-  reg        first4;
-  reg        pass3_4;
-  reg [1:0]  candidate4;
-  reg        subset4;
-  reg [3:0]  index4;
-  reg [31:0] texel4;
-  reg [3:0]  position4;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      valid4 <= 1'b0;
-    end else begin
-      valid4 <= valid3;
-    end
-    first4 <= first3;
-    pass3_4 <= pass3_3;
-    candidate4 <= candidate3;
-    subset4 <= subset3;
-    index4 <= index3;
-    texel4 <= texel3;
-    position4 <= position;
-  end
-
   // Look up the weight
   reg [6:0] weight;
 
   always @(*) begin
-    if (candidate4 == 2'd0) begin
-      weight = {3'd0, position4};
-    end else if (candidate4 == 2'd1) begin
-      case (position4)
+    if (candidate3 == 2'd0) begin
+      weight = {3'd0, position};
+    end else if (candidate3 == 2'd1) begin
+      case (position)
         4'd0:    weight = 7'd0;
         4'd1:    weight = 7'd4;
         4'd2:    weight = 7'd9;
@@ -184,7 +145,7 @@ module tce_projection_lane (
         default: weight = 7'd64;
       endcase
     end else begin
-      case (position4[2:0])
+      case (position[2:0])
         3'd0:    weight = 7'd0;
         3'd1:    weight = 7'd9;
         3'd2:    weight = 7'd18;
@@ -195,6 +156,33 @@ module tce_projection_lane (
         default: weight = 7'd64;
       endcase
     end
+  end
+
+  // Hold the position and its weight
+  reg               valid4;
+  reg               first4;
+  reg               pass3_4;
+  reg [1:0]         candidate4;
+  reg               subset4;
+  reg [3:0]         index4;
+  reg [31:0]        texel4;
+  reg [3:0]         position4;
+  reg [6:0]         weight4;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid4 <= 1'b0;
+    end else begin
+      valid4 <= valid3;
+    end
+    first4 <= first3;
+    pass3_4 <= pass3_3;
+    candidate4 <= candidate3;
+    subset4 <= subset3;
+    index4 <= index3;
+    texel4 <= texel3;
+    position4 <= position;
+    weight4 <= weight;
   end
 
   // Share the multipliers between the refit sums and the palette
@@ -223,14 +211,16 @@ module tce_projection_lane (
     sum_first <= first4;
     sum_pass3 <= pass3_4;
     sum_candidate <= candidate4;
-    sum_subset <= subset4;
+    sum_member[0] <= valid4 && (candidate4 == 2'd1 || !subset4);
+    sum_member[1] <= valid4 && (candidate4 == 2'd1 || subset4);
+    sum_alpha <= candidate4 == 2'd1;
     sum_index <= index4;
     sum_position <= position4;
-    sum_weight <= weight;
-    sum_weight_square <= weight * weight;
+    sum_weight <= weight4;
+    sum_weight_square <= weight4 * weight4;
     sum_texel <= texel4;
     for (c = 0; c < 4; c = c + 1) begin
-      product5[c] <= $signed({1'b0, weight}) * factor[c] + addend[c];
+      product5[c] <= $signed({1'b0, weight4}) * factor[c] + addend[c];
     end
   end
 
@@ -282,24 +272,15 @@ module tce_projection_lane (
   end
 
   // Square and sum the error
-  reg [15:0] square7 [0:3];
-  reg        valid7;
-  reg        first7;
-
   always @(posedge clk) begin
     if (!rst_n) begin
-      valid7 <= 1'b0;
       error_valid <= 1'b0;
     end else begin
-      valid7 <= valid6;
-      error_valid <= valid7;
+      error_valid <= valid6;
     end
-    first7 <= first6;
-    error_first <= first7;
-    for (c = 0; c < 4; c = c + 1) begin
-      square7[c] <= distance6[c] * distance6[c];
-    end
-    error_value <= {2'b00, square7[0]} + {2'b00, square7[1]} + {2'b00, square7[2]} + {2'b00, square7[3]};
+    error_first <= first6;
+    error_value <= {10'd0, distance6[0]} * {10'd0, distance6[0]} + {10'd0, distance6[1]} * {10'd0, distance6[1]}
+                 + {10'd0, distance6[2]} * {10'd0, distance6[2]} + {10'd0, distance6[3]} * {10'd0, distance6[3]};
   end
 
 endmodule

@@ -1,7 +1,6 @@
 // BC1 endpoint quantizer
 
 module tce_quantize_bc1 (
-  input         clk,
   input  [47:0] endpoints,
   output [31:0] codes
 );
@@ -9,7 +8,7 @@ module tce_quantize_bc1 (
   integer e;
 
   // Round to the nearest 5-bit or 6-bit level, the lower one on a tie
-  function [4:0] nearest5;
+  function automatic [4:0] nearest5;
     input [7:0] value;
     reg   [12:0] scaled;
     begin
@@ -18,7 +17,7 @@ module tce_quantize_bc1 (
     end
   endfunction
 
-  function [5:0] nearest6;
+  function automatic [5:0] nearest6;
     input [7:0] value;
     reg   [13:0] scaled;
     begin
@@ -29,10 +28,10 @@ module tce_quantize_bc1 (
 
   reg [15:0] nearest [0:1];
 
-  always @(posedge clk) begin
+  always @(*) begin
     for (e = 0; e < 2; e = e + 1) begin
-      nearest[e] <= {nearest5(endpoints[24 * e +: 8]), nearest6(endpoints[24 * e + 8 +: 8]),
-                     nearest5(endpoints[24 * e + 16 +: 8])};
+      nearest[e] = {nearest5(endpoints[24 * e +: 8]), nearest6(endpoints[24 * e + 8 +: 8]),
+                    nearest5(endpoints[24 * e + 16 +: 8])};
     end
   end
 

@@ -1,7 +1,6 @@
 // BC7 mode 1 endpoint quantizer
 
 module tce_quantize_mode1 (
-  input         clk,
   input  [47:0] endpoints,
   output [35:0] codes,
   output        pbit
@@ -10,7 +9,7 @@ module tce_quantize_mode1 (
   integer i;
 
   // Round to the nearest even-p-bit level, the lower one on a tie
-  function [5:0] nearest;
+  function automatic [5:0] nearest;
     input [7:0] value;
     reg   [7:0] rounded;
     begin
@@ -20,7 +19,7 @@ module tce_quantize_mode1 (
   endfunction
 
   // Square the distance to a level, which is never more than two
-  function [2:0] error;
+  function automatic [2:0] error;
     input [7:0] value;
     input [5:0] code;
     input       odd;
@@ -39,13 +38,13 @@ module tce_quantize_mode1 (
   reg [2:0] odd_square [0:5];
 
   // Quantize for both p-bits, the odd one as the even one two lower
-  always @(posedge clk) begin
+  always @(*) begin
     for (i = 0; i < 6; i = i + 1) begin
-      even_code[i] <= nearest(endpoints[8 * i +: 8]);
-      odd_code[i] <= nearest((endpoints[8 * i +: 8] > 8'd2) ? endpoints[8 * i +: 8] - 8'd2 : 8'd0);
-      even_square[i] <= error(endpoints[8 * i +: 8], nearest(endpoints[8 * i +: 8]), 1'b0);
-      odd_square[i] <= error(endpoints[8 * i +: 8],
-                             nearest((endpoints[8 * i +: 8] > 8'd2) ? endpoints[8 * i +: 8] - 8'd2 : 8'd0), 1'b1);
+      even_code[i] = nearest(endpoints[8 * i +: 8]);
+      odd_code[i] = nearest((endpoints[8 * i +: 8] > 8'd2) ? endpoints[8 * i +: 8] - 8'd2 : 8'd0);
+      even_square[i] = error(endpoints[8 * i +: 8], nearest(endpoints[8 * i +: 8]), 1'b0);
+      odd_square[i] = error(endpoints[8 * i +: 8],
+                            nearest((endpoints[8 * i +: 8] > 8'd2) ? endpoints[8 * i +: 8] - 8'd2 : 8'd0), 1'b1);
     end
   end
 

@@ -1,7 +1,6 @@
 // BC7 mode 6 endpoint quantizer
 
 module tce_quantize_mode6 (
-  input         clk,
   input  [63:0] endpoints,
   output [55:0] codes,
   output [1:0]  pbits
@@ -11,7 +10,7 @@ module tce_quantize_mode6 (
   integer c;
 
   // Set the p-bit when most channels are odd
-  function odd_majority;
+  function automatic odd_majority;
     input [3:0] lsbs;
     reg   [2:0] odd;
     begin
@@ -21,7 +20,7 @@ module tce_quantize_mode6 (
   endfunction
 
   // Drop the p-bit and halve, stopping at zero
-  function [6:0] halve;
+  function automatic [6:0] halve;
     input [7:0] value;
     input       pbit;
     begin
@@ -36,11 +35,11 @@ module tce_quantize_mode6 (
   reg [1:0]  pbit;
   reg [55:0] halved;
 
-  always @(posedge clk) begin
+  always @(*) begin
     for (e = 0; e < 2; e = e + 1) begin
-      pbit[e] <= odd_majority({endpoints[32 * e + 24], endpoints[32 * e + 16], endpoints[32 * e + 8], endpoints[32 * e]});
+      pbit[e] = odd_majority({endpoints[32 * e + 24], endpoints[32 * e + 16], endpoints[32 * e + 8], endpoints[32 * e]});
       for (c = 0; c < 4; c = c + 1) begin
-        halved[28 * e + 7 * c +: 7] <= halve(endpoints[32 * e + 8 * c +: 8], odd_majority({endpoints[32 * e + 24], endpoints[32 * e + 16], endpoints[32 * e + 8], endpoints[32 * e]}));
+        halved[28 * e + 7 * c +: 7] = halve(endpoints[32 * e + 8 * c +: 8], odd_majority({endpoints[32 * e + 24], endpoints[32 * e + 16], endpoints[32 * e + 8], endpoints[32 * e]}));
       end
     end
   end

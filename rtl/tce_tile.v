@@ -163,6 +163,7 @@ module tce_tile (
   tce_endpoint_fit u_fit (
     .clk          (fit_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (fit_start),
     .texels       (block),
     .format       (format),
