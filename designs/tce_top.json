@@ -3,6 +3,8 @@
   "files": [
     "rtl/tce_top.v",
     "rtl/tce_reset_sync.v",
+    "rtl/tce_reset_stage.v",
+    "rtl/tce_row_hop.v",
     "rtl/tce_stream_writer.v",
     "rtl/tce_feeder.v",
     "rtl/tce_collector.v",

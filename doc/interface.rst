@@ -243,15 +243,16 @@ Reset
 -----
 
 The engine has one clock and one reset. ``rst_n`` may fall and rise at any time. It is
-synchronized to ``clk`` in two flop stages, and one more flop stage (the distribution
-stage) drives the reset of every tile and of the engine's own logic, so the whole engine
-enters and leaves reset at the same edge. Every flop of the engine is reset
-synchronously from that stage, and every clock gate is enabled while it is asserted.
+synchronized to ``clk`` in two flop stages at the middle of the row, and then distributed
+through two more register stages: a branch stage at each half of the row, and a leaf stage
+for every tile and for each end of the engine. Every leaf is the same number of stages from
+the synchronizer, so the whole engine enters and leaves reset at the same edge. Every flop
+of the engine is reset synchronously from its leaf, and every clock gate is enabled while
+the reset is asserted.
 
-``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the second synchronizer stage,
-one cycle before the logic behind them enters reset, and stay low until one cycle after it
-has left reset. No transfer completes on either stream while the logic behind it is in
-reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the branch stage, one cycle before
+the logic behind them enters reset, and stay low until one cycle after it has left reset.
+No transfer completes on either stream while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +262,11 @@ reset.
    * - Minimum length of ``rst_n`` low
      - 4 cycles of ``clk`` (four rising edges)
    * - ``s_axis_tready`` and ``m_axis_tvalid`` low after ``rst_n`` falls
-     - from the fourth rising edge at the latest
+     - from the fifth rising edge that samples ``rst_n`` low, or the sixth if the first
+       sample is lost to metastability
    * - First edge at which a beat can be accepted after ``rst_n`` rises
-     - the fifth rising edge at the earliest
+     - the sixth rising edge that samples ``rst_n`` high, or the seventh if the first
+       sample is lost to metastability
    * - State after reset
      - no strip, no block and no configuration held, configuration BC1, width 128, tag 0
 

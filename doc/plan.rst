@@ -173,13 +173,28 @@ and SRAMs are balanced to the tiles' internal registers, not to the tile pins.
 Reset
 -----
 
-``rst_n`` enters a two-stage synchronizer (``tce_reset_sync``). One more flop stage, the
-distribution stage, drives the ``rst_n`` pin of every tile and the reset of the top's own
-logic, so the whole engine enters and leaves reset at the same edge. Every flop resets
-synchronously, because the library's scan flops have no asynchronous reset.
-``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the second synchronizer stage and
-held low while the distribution stage is asserted. The minimum reset length and the
-order of the edges are given in *SUTTON-TCE interface*, section *Reset*.
+``rst_n`` enters a two-stage synchronizer (``tce_reset_sync``) at the middle of the row.
+The synchronized reset then passes a branch register at each half of the row and a leaf
+register for every tile and for each end of the engine, all placed in the distribution
+strip. Every leaf is four stages from ``rst_n``, so the whole engine enters and leaves
+reset at the same edge, and no reset net has to cross the row in one cycle. Every flop
+resets synchronously, because the library's scan flops have no asynchronous reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are cleared from the branch stage and held low
+while the leaves are asserted, so they never see the first synchronizer stage. The
+minimum reset length and the order of the edges are given in *SUTTON-TCE interface*,
+section *Reset*.
+
+Row crossings
+-------------
+
+The row is about 630 um long, and a flop-to-flop path across it takes about 1000 ps of
+repeaters at SS. Every signal between the west end and the east end therefore crosses the
+row in register stages, one stage per tile pitch, placed in the distribution strip under
+each tile. The strip records travel east through ``u_record_hop0`` to ``u_record_hop7``,
+and the block and strip credits travel west through ``u_credit_hop7`` to
+``u_credit_hop0``. The eight cycles of delay are harmless. A strip's record is needed at
+the reader about 250 cycles after its first block leaves the feeder, and a late credit
+only holds a start back, so the capacities stay exactly 512 blocks and 32 strips.
 
 Scan
 ----

@@ -6,10 +6,10 @@ module tce_feeder (
     input  wire         strip_ready,
     input  wire [15:0]  config_head,
     output wire         config_pop,
-    input  wire         record_full,
-    output wire         record_push,
-    output wire [15:0]  record_data,
+    output reg          record_push,
+    output reg  [15:0]  record_data,
     input  wire         block_sent,
+    input  wire         strip_sent,
     output reg  [3:0]   read_enable,
     output reg  [7:0]   read_address,
     input  wire [127:0] read_data0,
@@ -36,7 +36,8 @@ module tce_feeder (
     reg [7:0]            read_pointer;
     reg [2:0]            next_tile;
     reg [TIMER_BITS-1:0] tile_timer [0:TILES-1];
-    reg [9:0]            slots;
+    reg                  slot_free;
+    reg                  strip_free;
     reg [2:0]            block_tag;
     reg                  block_format;
 
@@ -52,22 +53,46 @@ module tce_feeder (
     reg [127:0] capture2;
     reg [127:0] capture3;
 
+    // Output slots and strip records, counted at both ends
+    reg [9:0] issued_blocks;
+    reg [9:0] returned_blocks;
+    reg [5:0] issued_strips;
+    reg [5:0] returned_strips;
+    reg       block_returned;
+    reg       strip_returned;
+
     wire       head_format = config_head[0];
     wire [6:0] head_width = config_head[7:1];
+    wire [6:0] strip_width = (column == 7'd0) ? head_width : record_data[7:1];
 
     // Start a block when its tile, an output slot and a ready strip are free.
     // The row-0 read follows one edge later, so the SRAM pins are driven from flops.
+    // A new strip also needs one of the 32 strip records.
     wire port_free = !(|read_enable[2:0]);
     wire tile_free = (tile_timer[next_tile] == {TIMER_BITS{1'b0}});
-    wire slot_free = !slots[9];
     wire strip_available = (ready_strips != 6'd0);
-    wire record_free = (column != 7'd0) || !record_full;
+    wire record_free = (column != 7'd0) || strip_free;
     wire start = port_free && tile_free && slot_free && strip_available && record_free;
-    wire last_block = (column == head_width - 7'd1);
+    wire last_block = (column == strip_width - 7'd1);
+    wire first_block = start && (column == 7'd0);
 
     assign config_pop = start && last_block;
-    assign record_push = start && (column == 7'd0);
-    assign record_data = config_head;
+
+    // Hold the record of the strip in progress and send it east.
+    // The feeder itself uses both registers, which keeps them at the west end when placed.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            record_push <= 1'b0;
+        end else begin
+            record_push <= first_block;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (first_block) begin
+            record_data <= config_head;
+        end
+    end
 
     // Step the rows of a block
     always @(posedge clk) begin
@@ -99,14 +124,64 @@ module tce_feeder (
         end
     end
 
-    // Count ready strips and output slots
+    // Count ready strips
     always @(posedge clk) begin
         if (!rst_n) begin
             ready_strips <= 6'd0;
-            slots <= 10'd0;
         end else begin
             ready_strips <= ready_strips + {5'd0, strip_ready} - {5'd0, config_pop};
-            slots <= slots + {9'd0, start} - {9'd0, block_sent};
+        end
+    end
+
+    // Register the credits from the stream reader.
+    // Each one only enables a counter, so the credit flops can sit anywhere along the row.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            block_returned <= 1'b0;
+            strip_returned <= 1'b0;
+        end else begin
+            block_returned <= block_sent;
+            strip_returned <= strip_sent;
+        end
+    end
+
+    // Count issued and returned blocks and strips
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            issued_blocks <= 10'd0;
+            returned_blocks <= 10'd0;
+            issued_strips <= 6'd0;
+            returned_strips <= 6'd0;
+        end else begin
+            if (start) begin
+                issued_blocks <= issued_blocks + 10'd1;
+            end
+            if (block_returned) begin
+                returned_blocks <= returned_blocks + 10'd1;
+            end
+            if (record_push) begin
+                issued_strips <= issued_strips + 6'd1;
+            end
+            if (strip_returned) begin
+                returned_strips <= returned_strips + 6'd1;
+            end
+        end
+    end
+
+    // Flag a free output slot and a free strip record one cycle late.
+    // Starts are four cycles apart, so no start is missing from the counts that a flag
+    // is taken from, and a late credit only holds a start back. At 512 blocks or 32 strips
+    // the top bit of the difference is set.
+    wire [9:0] blocks_held = issued_blocks - returned_blocks;
+    wire [5:0] strips_held = issued_strips - returned_strips;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_free <= 1'b1;
+            strip_free <= 1'b1;
+        end else begin
+            slot_free <= !blocks_held[9];
+            strip_free <= !strips_held[5];
         end
     end
 
@@ -164,5 +239,10 @@ module tce_feeder (
             in_w_valid <= |stage2_row;
         end
     end
+
+    counts_within_limits: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        blocks_held <= 10'd512 && strips_held <= 6'd32
+    );
 
 endmodule

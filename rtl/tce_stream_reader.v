@@ -3,7 +3,7 @@
 module tce_stream_reader (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         sync_rst_n,
+    input  wire         early_rst_n,
     input  wire [1:0]   write_enable,
     input  wire [7:0]   write_address,
     output wire [1:0]   ram_ce,
@@ -15,12 +15,13 @@ module tce_stream_reader (
     input  wire         record_empty,
     output wire         record_pop,
     output wire [127:0] m_axis_tdata,
-    output wire [15:0]  m_axis_tkeep,
-    output wire         m_axis_tlast,
-    output wire [7:0]   m_axis_tuser,
+    output reg  [15:0]  m_axis_tkeep,
+    output reg          m_axis_tlast,
+    output reg  [7:0]   m_axis_tuser,
     output reg          m_axis_tvalid,
     input  wire         m_axis_tready,
-    output wire         block_sent
+    output reg          block_sent,
+    output reg          strip_sent
 );
 
     reg [9:0] stored_blocks;
@@ -38,9 +39,12 @@ module tce_stream_reader (
     reg [127:0] head_data;
     reg         spare_valid;
     reg [127:0] spare_data;
+    reg [15:0]  spare_keep;
+    reg         spare_last;
+    reg [7:0]   spare_user;
 
-    // Strip position
-    reg [6:0] sent_in_strip;
+    // Strip position of the next block to arrive
+    reg [6:0] labelled_in_strip;
 
     // Read the next block when no write takes its SRAM and the skid buffer has room
     wire       read_select = read_pointer[0];
@@ -85,17 +89,46 @@ module tce_stream_reader (
         end
     end
 
-    // Move blocks through the skid buffer
+    // Label each block as it arrives, from the strip record at the FIFO head.
+    // Labels are zero while the FIFO is empty, so a stale entry is never sent.
+    wire       record_valid = !record_empty;
+    wire       record_format = record_head[0];
+    wire [6:0] record_width = record_head[7:1];
+    wire [7:0] record_tag = record_head[15:8];
+
+    wire [15:0] incoming_keep = {{8{record_valid && record_format}}, 8'hFF};
+    wire        incoming_last = record_valid && (labelled_in_strip == record_width - 7'd1);
+    wire [7:0]  incoming_user = {8{record_valid}} & record_tag;
+
+    assign record_pop = stage2_valid && incoming_last;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            labelled_in_strip <= 7'd0;
+        end else if (stage2_valid) begin
+            labelled_in_strip <= incoming_last ? 7'd0 : labelled_in_strip + 7'd1;
+        end
+    end
+
+    // Move blocks and their labels through the skid buffer
     wire [127:0] incoming_data = stage2_select ? capture1 : capture0;
     wire         send = m_axis_tvalid && m_axis_tready;
     wire         advance = send || !m_axis_tvalid;
 
+    assign m_axis_tdata = head_data;
+
     always @(posedge clk) begin
         if (advance) begin
             head_data <= spare_valid ? spare_data : incoming_data;
+            m_axis_tkeep <= spare_valid ? spare_keep : incoming_keep;
+            m_axis_tlast <= spare_valid ? spare_last : incoming_last;
+            m_axis_tuser <= spare_valid ? spare_user : incoming_user;
         end
         if (stage2_valid) begin
             spare_data <= incoming_data;
+            spare_keep <= incoming_keep;
+            spare_last <= incoming_last;
+            spare_user <= incoming_user;
         end
     end
 
@@ -109,34 +142,28 @@ module tce_stream_reader (
 
     // Lower valid one stage ahead of the reset
     always @(posedge clk) begin
-        if (!rst_n || !sync_rst_n) begin
+        if (!rst_n || !early_rst_n) begin
             m_axis_tvalid <= 1'b0;
         end else if (advance) begin
             m_axis_tvalid <= spare_valid || stage2_valid;
         end
     end
 
-    // Label blocks from the strip record.
-    // The labels are zero while no record is held, so they are never unknown after reset.
-    wire       record_valid = !record_empty;
-    wire       record_format = record_head[0];
-    wire [6:0] record_width = record_head[7:1];
-    wire [7:0] record_tag = record_head[15:8];
-
-    assign m_axis_tdata = head_data;
-    assign m_axis_tkeep = {{8{record_valid && record_format}}, 8'hFF};
-    assign m_axis_tlast = record_valid && (sent_in_strip == record_width - 7'd1);
-    assign m_axis_tuser = {8{record_valid}} & record_tag;
-    assign record_pop = send && m_axis_tlast;
-    assign block_sent = send;
-
+    // Register the credits for the feeder at the west end
     always @(posedge clk) begin
         if (!rst_n) begin
-            sent_in_strip <= 7'd0;
-        end else if (send) begin
-            sent_in_strip <= m_axis_tlast ? 7'd0 : sent_in_strip + 7'd1;
+            block_sent <= 1'b0;
+            strip_sent <= 1'b0;
+        end else begin
+            block_sent <= send;
+            strip_sent <= send && m_axis_tlast;
         end
     end
+
+    record_before_block: assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        stage2_valid |-> record_valid
+    );
 
     skid_no_overflow: assert property (
         @(posedge clk) disable iff (rst_n !== 1'b1)

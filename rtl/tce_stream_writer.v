@@ -3,7 +3,7 @@
 module tce_stream_writer (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         sync_rst_n,
+    input  wire         early_rst_n,
     input  wire [127:0] s_axis_tdata,
     input  wire         s_axis_tuser,
     input  wire         s_axis_tvalid,
@@ -175,11 +175,12 @@ module tce_stream_writer (
 
     // Raise ready only when the skid buffer, the ring and the queue can take the next texel beat.
     // No push can happen in the same cycle, because a strip's first beat never follows its own.
+    // Ready falls with early_rst_n, one edge before the logic enters reset.
     wire word_free = (row_next != 2'd0) || !held_words_next[8];
     wire queue_free = in_strip_next || !config_full || config_pop;
 
     always @(posedge clk) begin
-        if (!rst_n || !sync_rst_n) begin
+        if (!rst_n || !early_rst_n) begin
             s_axis_tready <= 1'b0;
         end else begin
             s_axis_tready <= !spare_valid_next && word_free && queue_free;

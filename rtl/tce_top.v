@@ -24,9 +24,15 @@ module tce_top (
 `include "tce_schedule.vh"
 /* verilator lint_on UNUSEDPARAM */
 
-    // Reset synchronizer and distribution stage
-    wire sync_rst_n;
-    reg  core_rst_n;
+    // Reset tree
+    // Every leaf is two stages behind the synchronizer, so the whole engine enters and
+    // leaves reset at one edge. The handshakes are cleared from the branch stages.
+    wire       sync_rst_n;
+    wire       west_branch_rst_n;
+    wire       east_branch_rst_n;
+    wire [7:0] tile_rst_n;
+    wire       west_rst_n;
+    wire       east_rst_n;
 
     tce_reset_sync u_reset_sync (
         .clk        (clk),
@@ -34,10 +40,77 @@ module tce_top (
         .sync_rst_n (sync_rst_n)
     );
 
-    // Release the tiles and the top's own logic at one edge
-    always @(posedge clk) begin
-        core_rst_n <= sync_rst_n;
-    end
+    tce_reset_stage u_reset_branch_west (
+        .clk       (clk),
+        .in_rst_n  (sync_rst_n),
+        .out_rst_n (west_branch_rst_n)
+    );
+
+    tce_reset_stage u_reset_branch_east (
+        .clk       (clk),
+        .in_rst_n  (sync_rst_n),
+        .out_rst_n (east_branch_rst_n)
+    );
+
+    tce_reset_stage u_reset_leaf_west (
+        .clk       (clk),
+        .in_rst_n  (west_branch_rst_n),
+        .out_rst_n (west_rst_n)
+    );
+
+    tce_reset_stage u_reset_leaf0 (
+        .clk       (clk),
+        .in_rst_n  (west_branch_rst_n),
+        .out_rst_n (tile_rst_n[0])
+    );
+
+    tce_reset_stage u_reset_leaf1 (
+        .clk       (clk),
+        .in_rst_n  (west_branch_rst_n),
+        .out_rst_n (tile_rst_n[1])
+    );
+
+    tce_reset_stage u_reset_leaf2 (
+        .clk       (clk),
+        .in_rst_n  (west_branch_rst_n),
+        .out_rst_n (tile_rst_n[2])
+    );
+
+    tce_reset_stage u_reset_leaf3 (
+        .clk       (clk),
+        .in_rst_n  (west_branch_rst_n),
+        .out_rst_n (tile_rst_n[3])
+    );
+
+    tce_reset_stage u_reset_leaf4 (
+        .clk       (clk),
+        .in_rst_n  (east_branch_rst_n),
+        .out_rst_n (tile_rst_n[4])
+    );
+
+    tce_reset_stage u_reset_leaf5 (
+        .clk       (clk),
+        .in_rst_n  (east_branch_rst_n),
+        .out_rst_n (tile_rst_n[5])
+    );
+
+    tce_reset_stage u_reset_leaf6 (
+        .clk       (clk),
+        .in_rst_n  (east_branch_rst_n),
+        .out_rst_n (tile_rst_n[6])
+    );
+
+    tce_reset_stage u_reset_leaf7 (
+        .clk       (clk),
+        .in_rst_n  (east_branch_rst_n),
+        .out_rst_n (tile_rst_n[7])
+    );
+
+    tce_reset_stage u_reset_leaf_east (
+        .clk       (clk),
+        .in_rst_n  (east_branch_rst_n),
+        .out_rst_n (east_rst_n)
+    );
 
     // Input SRAM ports
     wire [3:0]   in_ram_ce;
@@ -64,7 +137,10 @@ module tce_top (
     wire        record_pop;
     wire [15:0] record_head;
     wire        record_empty;
-    wire        record_full;
+
+    // Strip records east and credits west, one register under each tile
+    wire [16:0] record_stage [0:8];
+    wire [1:0]  credit_stage [0:8];
 
     // Input and result buses along the tile row
     wire [127:0] bus_data [0:7];
@@ -86,11 +162,12 @@ module tce_top (
     wire [15:0]  out_ram_address;
     wire [127:0] out_ram_read_data [0:1];
     wire         block_sent;
+    wire         strip_sent;
 
     tce_stream_writer u_writer (
         .clk            (clk),
-        .rst_n          (core_rst_n),
-        .sync_rst_n     (sync_rst_n),
+        .rst_n          (west_rst_n),
+        .early_rst_n    (west_branch_rst_n),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tuser   (s_axis_tuser),
         .s_axis_tvalid  (s_axis_tvalid),
@@ -115,7 +192,7 @@ module tce_top (
         .DEPTH (32)
     ) u_config_queue (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (west_rst_n),
         .push      (config_push),
         .push_data (config_push_data),
         .pop       (config_pop),
@@ -163,14 +240,14 @@ module tce_top (
 
     tce_feeder u_feeder (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (west_rst_n),
         .strip_ready  (strip_ready),
         .config_head  (config_head),
         .config_pop   (config_pop),
-        .record_full  (record_full),
         .record_push  (record_push),
         .record_data  (record_push_data),
-        .block_sent   (block_sent),
+        .block_sent   (credit_stage[0][0]),
+        .strip_sent   (credit_stage[0][1]),
         .read_enable  (read_enable),
         .read_address (read_address),
         .read_data0   (in_ram_read_data[0]),
@@ -183,24 +260,111 @@ module tce_top (
         .in_w_format  (bus_format[0])
     );
 
+    // Carry the strip records east
+    assign record_stage[0] = {record_push_data, record_push};
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop0 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[0]),
+        .in_bits  (record_stage[0]),
+        .out_bits (record_stage[1])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop1 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[1]),
+        .in_bits  (record_stage[1]),
+        .out_bits (record_stage[2])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop2 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[2]),
+        .in_bits  (record_stage[2]),
+        .out_bits (record_stage[3])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop3 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[3]),
+        .in_bits  (record_stage[3]),
+        .out_bits (record_stage[4])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop4 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[4]),
+        .in_bits  (record_stage[4]),
+        .out_bits (record_stage[5])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop5 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[5]),
+        .in_bits  (record_stage[5]),
+        .out_bits (record_stage[6])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop6 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[6]),
+        .in_bits  (record_stage[6]),
+        .out_bits (record_stage[7])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (17),
+        .CONTROL_BITS (1)
+    ) u_record_hop7 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[7]),
+        .in_bits  (record_stage[7]),
+        .out_bits (record_stage[8])
+    );
+
+    // The feeder counts the strips held downstream itself, so the full flag is left open
+    /* verilator lint_off PINCONNECTEMPTY */
     tce_fifo #(
-        .WIDTH (16),
-        .DEPTH (32)
+        .WIDTH       (16),
+        .DEPTH       (32),
+        .PUSH_STAGES (1)
     ) u_record_fifo (
         .clk       (clk),
-        .rst_n     (core_rst_n),
-        .push      (record_push),
-        .push_data (record_push_data),
+        .rst_n     (east_rst_n),
+        .push      (record_stage[8][0]),
+        .push_data (record_stage[8][16:1]),
         .pop       (record_pop),
         .head      (record_head),
         .empty     (record_empty),
-        .full      (record_full)
+        .full      ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // Tile row, west to east
     tce_tile u_tile0 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[0]),
         .scan_en     (scan_en),
         .scan_in     (scan_in),
         .scan_out    (scan_chain[1]),
@@ -220,7 +384,7 @@ module tce_top (
 
     tce_tile u_tile1 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[1]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[1]),
         .scan_out    (scan_chain[2]),
@@ -240,7 +404,7 @@ module tce_top (
 
     tce_tile u_tile2 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[2]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[2]),
         .scan_out    (scan_chain[3]),
@@ -260,7 +424,7 @@ module tce_top (
 
     tce_tile u_tile3 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[3]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[3]),
         .scan_out    (scan_chain[4]),
@@ -280,7 +444,7 @@ module tce_top (
 
     tce_tile u_tile4 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[4]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[4]),
         .scan_out    (scan_chain[5]),
@@ -300,7 +464,7 @@ module tce_top (
 
     tce_tile u_tile5 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[5]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[5]),
         .scan_out    (scan_chain[6]),
@@ -320,7 +484,7 @@ module tce_top (
 
     tce_tile u_tile6 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[6]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[6]),
         .scan_out    (scan_chain[7]),
@@ -342,7 +506,7 @@ module tce_top (
     /* verilator lint_off PINCONNECTEMPTY */
     tce_tile u_tile7 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (tile_rst_n[7]),
         .scan_en     (scan_en),
         .scan_in     (scan_chain[7]),
         .scan_out    (scan_out),
@@ -363,7 +527,7 @@ module tce_top (
 
     tce_collector u_collector (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (east_rst_n),
         .result_data   (last_result_data),
         .result_valid  (last_result_valid),
         .write_enable  (write_enable),
@@ -391,8 +555,8 @@ module tce_top (
 
     tce_stream_reader u_reader (
         .clk           (clk),
-        .rst_n         (core_rst_n),
-        .sync_rst_n    (sync_rst_n),
+        .rst_n         (east_rst_n),
+        .early_rst_n   (east_branch_rst_n),
         .write_enable  (write_enable),
         .write_address (write_address),
         .ram_ce        (out_ram_ce),
@@ -409,7 +573,91 @@ module tce_top (
         .m_axis_tuser  (m_axis_tuser),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
-        .block_sent    (block_sent)
+        .block_sent    (block_sent),
+        .strip_sent    (strip_sent)
+    );
+
+    // Return the credits west
+    assign credit_stage[8] = {strip_sent, block_sent};
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop7 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[7]),
+        .in_bits  (credit_stage[8]),
+        .out_bits (credit_stage[7])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop6 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[6]),
+        .in_bits  (credit_stage[7]),
+        .out_bits (credit_stage[6])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop5 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[5]),
+        .in_bits  (credit_stage[6]),
+        .out_bits (credit_stage[5])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop4 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[4]),
+        .in_bits  (credit_stage[5]),
+        .out_bits (credit_stage[4])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop3 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[3]),
+        .in_bits  (credit_stage[4]),
+        .out_bits (credit_stage[3])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop2 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[2]),
+        .in_bits  (credit_stage[3]),
+        .out_bits (credit_stage[2])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop1 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[1]),
+        .in_bits  (credit_stage[2]),
+        .out_bits (credit_stage[1])
+    );
+
+    tce_row_hop #(
+        .WIDTH        (2),
+        .CONTROL_BITS (2)
+    ) u_credit_hop0 (
+        .clk      (clk),
+        .rst_n    (tile_rst_n[0]),
+        .in_bits  (credit_stage[1]),
+        .out_bits (credit_stage[0])
     );
 
     // Block latency checks
@@ -424,7 +672,7 @@ module tce_top (
     // Build reset-free windows of 2^k edges from nested samples.
     // Two overlapping windows then cover the edges from a read to its write without extra registers.
     /* verilator lint_off TICKCOUNT */
-    let quiet1 = (core_rst_n === 1'b1);
+    let quiet1 = (west_rst_n === 1'b1 && east_rst_n === 1'b1);
     let quiet2 = quiet1 && $past(quiet1, 1);
     let quiet4 = quiet2 && $past(quiet2, 2);
     let quiet8 = quiet4 && $past(quiet4, 4);
@@ -445,7 +693,7 @@ module tce_top (
     );
 
     write_has_read: assert property (
-        @(posedge clk) disable iff (core_rst_n !== 1'b1)
+        @(posedge clk) disable iff (east_rst_n !== 1'b1)
         block_write |-> $past(row0_read, LATENCY)
     );
     /* verilator lint_on TICKCOUNT */

@@ -13,10 +13,10 @@ module tb_tce_feeder;
     wire         config_pop;
     wire         config_empty;
     wire         config_full;
-    reg          record_full = 1'b0;
     wire         record_push;
     wire [15:0]  record_data;
     reg          block_sent = 1'b0;
+    reg          strip_sent = 1'b0;
     wire [3:0]   read_enable;
     wire [7:0]   read_address;
     wire [127:0] read_data [0:3];
@@ -31,10 +31,10 @@ module tb_tce_feeder;
         .strip_ready  (strip_ready),
         .config_head  (config_head),
         .config_pop   (config_pop),
-        .record_full  (record_full),
         .record_push  (record_push),
         .record_data  (record_data),
         .block_sent   (block_sent),
+        .strip_sent   (strip_sent),
         .read_enable  (read_enable),
         .read_address (read_address),
         .read_data0   (read_data[0]),
@@ -88,6 +88,11 @@ module tb_tce_feeder;
         end
     endtask
 
+    // Width in blocks, where 0 stands for 128
+    function automatic integer width_of(input logic [15:0] record);
+        return (record[7:1] == 7'd0) ? 128 : integer'(record[7:1]);
+    endfunction
+
     // Strips the testbench has placed in the rings
     logic [15:0]  strip_config[$];
     logic [127:0] expected_beat[$];
@@ -136,6 +141,10 @@ module tb_tce_feeder;
     longint   start_cycle[$];
     integer   sent_percent = 100;
     bit       sent_hold = 1'b0;
+    integer   strip_blocks_left = 0;
+    integer   held_width[$];
+    integer   head_sent = 0;
+    bit       last_of_strip;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
@@ -158,7 +167,12 @@ module tb_tce_feeder;
                     expected_tag = expected_tag + 3'd1;
                 end
             end
+            check(record_push == (read_enable[0] && strip_blocks_left == 0), "record with the strip's first read");
             if (read_enable[0]) begin
+                if (strip_blocks_left == 0) begin
+                    strip_blocks_left = width_of(expected_record[0]);
+                end
+                strip_blocks_left = strip_blocks_left - 1;
                 if (last_start[started % 8] >= 0) begin
                     check(cycle - last_start[started % 8] >= BLOCK_CYCLES, "block time of the tile");
                 end
@@ -172,19 +186,27 @@ module tb_tce_feeder;
                 ring_words = ring_words - 1;
             end
             if (record_push) begin
-                check(!record_full, "no new strip while the record FIFO is full");
                 check(record_data == expected_record[0], "strip record");
+                held_width.push_back(width_of(expected_record[0]));
                 void'(expected_record.pop_front());
             end
             if (block_sent) begin
                 outstanding = outstanding - 1;
+                head_sent = head_sent + 1;
             end
+            if (strip_sent) begin
+                void'(held_width.pop_front());
+                head_sent = 0;
+            end
+            check(held_width.size() <= 32, "at most 32 strips held downstream");
         end
     end
 
-    // Send blocks from the output side at random
+    // Send blocks from the output side at random, and flag the last block of each strip
     always @(negedge clk) begin
         block_sent = rst_n && !sent_hold && outstanding > 0 && (($urandom % 100) < sent_percent);
+        last_of_strip = held_width.size() > 0 && head_sent == held_width[0] - 1;
+        strip_sent = block_sent && last_of_strip;
     end
 
     task automatic wait_drained(input string name);
@@ -247,21 +269,31 @@ module tb_tce_feeder;
         wait fork;
         wait_drained("output stall");
 
-        $display("Scenario record FIFO full");
-        record_full = 1'b1;
+        $display("Scenario strip records held");
+        sent_hold = 1'b1;
         started_before = started;
-        add_strip(1'b1, 5, 8'h11);
-        add_strip(1'b0, 3, 8'h22);
+        fork
+            begin
+                for (integer strip = 0; strip < 31; strip = strip + 1) begin
+                    add_strip($urandom, 2, $urandom);
+                end
+                add_strip(1'b1, 5, 8'h11);
+                add_strip(1'b0, 3, 8'h22);
+            end
+        join_none
+        repeat (6000) @(posedge clk);
+        $display("  %0d strips held and %0d blocks started while nothing is sent", held_width.size(), started - started_before);
+        check(held_width.size() == 32, "issue stops at 32 strips held");
+        check(started - started_before == 31 * 2 + 5, "the 32nd strip finishes, the 33rd waits");
+        wait fork;
+        sent_hold = 1'b0;
+        wait (held_width.size() == 31);
+        sent_hold = 1'b1;
         repeat (3000) @(posedge clk);
-        check(started == started_before, "no strip starts while records are full");
-        record_full = 1'b0;
-        repeat (3) @(posedge clk);
-        record_full = 1'b1;
-        repeat (3000) @(posedge clk);
-        $display("  %0d blocks started with one record slot", started - started_before);
-        check(started - started_before == 5, "the started strip finishes, the next waits");
-        record_full = 1'b0;
-        wait_drained("record FIFO");
+        check(held_width.size() == 32, "a returned strip record lets one strip start");
+        check(started - started_before == 31 * 2 + 5 + 3, "the waiting strip starts");
+        sent_hold = 1'b0;
+        wait_drained("strip records");
 
         $display("Scenario random sends");
         sent_percent = 3;

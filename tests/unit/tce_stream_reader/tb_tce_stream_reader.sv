@@ -4,7 +4,7 @@ module tb_tce_stream_reader;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
-    reg          sync_rst_n = 1'b0;
+    reg          early_rst_n = 1'b0;
     reg  [1:0]   write_enable = 2'b00;
     reg  [7:0]   write_address = 8'd0;
     reg  [127:0] write_data = 128'd0;
@@ -25,11 +25,12 @@ module tb_tce_stream_reader;
     wire         m_axis_tvalid;
     reg          m_axis_tready = 1'b0;
     wire         block_sent;
+    wire         strip_sent;
 
     tce_stream_reader dut (
         .clk           (clk),
         .rst_n         (rst_n),
-        .sync_rst_n    (sync_rst_n),
+        .early_rst_n   (early_rst_n),
         .write_enable  (write_enable),
         .write_address (write_address),
         .ram_ce        (ram_ce),
@@ -46,7 +47,8 @@ module tb_tce_stream_reader;
         .m_axis_tuser  (m_axis_tuser),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
-        .block_sent    (block_sent)
+        .block_sent    (block_sent),
+        .strip_sent    (strip_sent)
     );
 
     tce_fifo #(
@@ -141,10 +143,14 @@ module tb_tce_stream_reader;
     // Check each sent block and the hold rule
     block_t held;
     bit     held_valid = 1'b0;
+    bit     sent_before = 1'b0;
+    bit     last_before = 1'b0;
+    integer strips_sent = 0;
+    integer strips_flagged = 0;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (rst_n && sync_rst_n) begin
+        if (rst_n && early_rst_n) begin
             if (held_valid) begin
                 check(m_axis_tvalid && {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser} === held,
                       "block held while waiting");
@@ -156,8 +162,17 @@ module tb_tce_stream_reader;
                 outstanding = outstanding - 1;
                 received = received + 1;
             end
-            check(block_sent == (m_axis_tvalid && m_axis_tready), "sent flag");
+            check(block_sent == sent_before, "sent flag one edge after the transfer");
+            check(strip_sent == last_before, "strip flag one edge after the last block");
+            if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+                strips_sent = strips_sent + 1;
+            end
+            if (strip_sent) begin
+                strips_flagged = strips_flagged + 1;
+            end
         end
+        sent_before = rst_n && m_axis_tvalid && m_axis_tready;
+        last_before = rst_n && m_axis_tvalid && m_axis_tready && m_axis_tlast;
         held_valid = m_axis_tvalid && !m_axis_tready;
         held = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser};
     end
@@ -170,6 +185,7 @@ module tb_tce_stream_reader;
         end
         repeat (8) @(posedge clk);
         check(expected.size() == 0, {name, ": every block sent"});
+        check(strips_flagged == strips_sent, {name, ": one strip flag a strip"});
         $display("  %0d blocks sent", received);
     endtask
 
@@ -190,7 +206,7 @@ module tb_tce_stream_reader;
         void'($urandom(seed));
         repeat (3) @(posedge clk);
         @(negedge clk);
-        sync_rst_n = 1'b1;
+        early_rst_n = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
 
@@ -219,13 +235,13 @@ module tb_tce_stream_reader;
         end
         wait_drained("colliding");
 
-        $display("Scenario valid falls with the second synchronizer stage");
+        $display("Scenario valid falls with the early reset");
         ready_percent = 0;
         add_strip(1'b1, 4, 8'h33);
         repeat (20) @(posedge clk);
         check(m_axis_tvalid, "block waiting");
         @(negedge clk);
-        sync_rst_n = 1'b0;
+        early_rst_n = 1'b0;
         @(posedge clk);
         #0.1;
         check(!m_axis_tvalid, "valid cleared one edge after the stage falls");
@@ -236,7 +252,7 @@ module tb_tce_stream_reader;
         outstanding = 0;
         written = 0;
         repeat (3) @(negedge clk);
-        sync_rst_n = 1'b1;
+        early_rst_n = 1'b1;
         @(posedge clk);
         #0.1;
         check(!m_axis_tvalid, "valid low while the logic is in reset");

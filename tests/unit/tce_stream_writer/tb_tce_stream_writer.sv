@@ -9,7 +9,7 @@ module tb_tce_stream_writer;
 
     reg          clk = 1'b0;
     reg          rst_n = 1'b0;
-    reg          sync_rst_n = 1'b0;
+    reg          early_rst_n = 1'b0;
     reg  [127:0] s_axis_tdata = 128'd0;
     reg          s_axis_tuser = 1'b0;
     reg          s_axis_tvalid = 1'b0;
@@ -32,7 +32,7 @@ module tb_tce_stream_writer;
     tce_stream_writer dut (
         .clk            (clk),
         .rst_n          (rst_n),
-        .sync_rst_n     (sync_rst_n),
+        .early_rst_n    (early_rst_n),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tuser   (s_axis_tuser),
         .s_axis_tvalid  (s_axis_tvalid),
@@ -257,7 +257,7 @@ module tb_tce_stream_writer;
         model_tag = 8'd0;
         repeat (3) @(posedge clk);
         @(negedge clk);
-        sync_rst_n = 1'b1;
+        early_rst_n = 1'b1;
         @(negedge clk);
         rst_n = 1'b1;
 

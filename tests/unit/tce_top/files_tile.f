@@ -5,6 +5,8 @@
 ../../models/fakeram_256x128.v
 ../../models/icg_model.v
 ../../../rtl/tce_reset_sync.v
+../../../rtl/tce_reset_stage.v
+../../../rtl/tce_row_hop.v
 ../../../rtl/tce_sram_256x128.v
 ../../../rtl/tce_fifo.v
 ../../../rtl/tce_stream_writer.v

@@ -155,7 +155,7 @@ module tb_tce_top;
     bit     held_valid = 1'b0;
 
     always @(posedge clk) begin
-        if (held_valid && dut.sync_rst_n && dut.core_rst_n) begin
+        if (held_valid && dut.east_branch_rst_n && dut.east_rst_n) begin
             if (!m_axis_tvalid || m_axis_tdata !== held.data || m_axis_tkeep !== held.keep
                 || m_axis_tlast !== held.last || m_axis_tuser !== held.user) begin
                 mismatches = mismatches + 1;
@@ -187,6 +187,8 @@ module tb_tce_top;
     end
 
     // Watch the handshakes against the reset stages
+    // Ready and valid fall at the fifth edge after rst_n falls, and the first beat can be
+    // taken at the sixth edge after it rises.
     integer since_fall = 0;
     integer since_rise = 0;
     integer reset_faults = 0;
@@ -199,19 +201,29 @@ module tb_tce_top;
             since_rise = since_rise + 1;
             since_fall = 0;
         end
-        if (dut.core_rst_n !== 1'b1 && ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready))) begin
+        if ({dut.tile_rst_n, dut.east_rst_n} !== {9{dut.west_rst_n}}) begin
+            reset_faults = reset_faults + 1;
+            $display("FAIL reset leaves differ at cycle %0d: west %b tiles %b east %b",
+                     cycle, dut.west_rst_n, dut.tile_rst_n, dut.east_rst_n);
+        end
+        if ((dut.west_rst_n !== 1'b1 && s_axis_tvalid && s_axis_tready)
+            || (dut.east_rst_n !== 1'b1 && m_axis_tvalid && m_axis_tready)) begin
             reset_faults = reset_faults + 1;
             $display("FAIL handshake while the logic is in reset at cycle %0d", cycle);
         end
-        if (since_fall >= 4 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        if (since_fall >= 5 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
             reset_faults = reset_faults + 1;
             $display("FAIL ready or valid high %0d edges into reset", since_fall);
         end
-        if (rst_n && since_rise <= 4 && s_axis_tvalid && s_axis_tready) begin
+        if (rst_n && since_rise <= 5 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
             reset_faults = reset_faults + 1;
-            $display("FAIL beat accepted at edge %0d after reset", since_rise);
+            $display("FAIL ready or valid high at edge %0d after reset", since_rise);
         end
-        if (dut.core_rst_n === 1'b1 && (s_axis_tready === 1'bx || m_axis_tvalid === 1'bx)) begin
+        if (rst_n && since_rise == 6 && s_axis_tready !== 1'b1) begin
+            reset_faults = reset_faults + 1;
+            $display("FAIL ready still low at edge 6 after reset");
+        end
+        if (dut.west_rst_n === 1'b1 && dut.east_rst_n === 1'b1 && (s_axis_tready === 1'bx || m_axis_tvalid === 1'bx)) begin
             reset_faults = reset_faults + 1;
             $display("FAIL unknown handshake output at cycle %0d", cycle);
         end
