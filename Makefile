@@ -23,9 +23,10 @@ MACRO_LIBS_SS := $(TILE_VIEWS_DIR)/tce_tile_ss.lib $(SRAM_LIB)
 MACRO_LIBS_FF := $(TILE_VIEWS_DIR)/tce_tile_ff.lib $(SRAM_LIB)
 MACRO_LIBS_TT := $(TILE_VIEWS_DIR)/tce_tile_tt.lib $(SRAM_LIB)
 SYNTH_BLACKBOXES := tce_tile
-SYNTH_KEEP_MODULES := tce_stream_writer tce_feeder tce_fifo tce_collector tce_stream_reader tce_reset_sync
+SYNTH_KEEP_MODULES := tce_stream_writer tce_feeder tce_fifo tce_collector tce_stream_reader tce_reset_sync \
+  tce_reset_stage tce_row_hop
 SYNTH_MACRO_LIBS := $(SRAM_LIB)
-OWN_STAGE_SCRIPTS := floorplan pdn scan_stitch
+OWN_STAGE_SCRIPTS := floorplan pdn global_place scan_stitch
 EARLY_STAGE := synth
 EARLY_INPUT := $(BUILD_DIR)/synth.v
 endif

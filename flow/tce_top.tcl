@@ -23,7 +23,7 @@ set strip_height 8.0
 set sram_master fakeram_256x128
 set input_ram_pattern u_in_ram*
 set output_ram_pattern u_out_ram*
-set west_units {u_writer u_config_queue u_feeder u_reset_sync core_rst_n}
+set west_units {u_writer u_config_queue u_feeder}
 set east_units {u_collector u_record_fifo u_reader}
 set end_utilisation 0.50
 # The SRAM has a typical view only: paths are budgeted at 1.4 times its
@@ -31,6 +31,21 @@ set end_utilisation 0.50
 set typical_macro fakeram_256x128
 set typical_budget {1.4 1.1}
 set end_channel_min 20.0
+
+# Control units fixed in the strip before global placement
+# Each unit's cells go under the tile numbered in its name (tile), or at a
+# fraction of the row from the first tile's west edge to the last tile's east
+# edge. Every register stage of these paths is then one tile pitch or less long.
+set strip_units {
+  u_record_hop*       tile
+  u_credit_hop*       tile
+  u_reset_leaf[0-9]*  tile
+  u_reset_leaf_west   0.0
+  u_reset_branch_west 0.25
+  u_reset_sync        0.5
+  u_reset_branch_east 0.75
+  u_reset_leaf_east   1.0
+}
 
 # Routing
 set signal_layers M2-M7

@@ -45,6 +45,15 @@ if {[llength $input_rams] != 4 || [llength $output_rams] != 2 || [llength $tiles
 }
 
 # Split the synthesized cell area between the two ends by their registers
+# The strip's registers belong to neither end.
+proc strip_unit {unit} {
+  foreach {pattern point} $::strip_units {
+    if {[string match $pattern $unit]} {
+      return 1
+    }
+  }
+  return 0
+}
 set cell_area 0.0
 set west_registers 0
 set east_registers 0
@@ -58,6 +67,9 @@ foreach inst [$block getInsts] {
     continue
   }
   regsub {[./$].*} [$inst getName] {} unit
+  if {[strip_unit $unit]} {
+    continue
+  }
   if {$unit in $east_units} {
     incr east_registers
   } elseif {$unit in $west_units} {
