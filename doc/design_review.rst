@@ -4,7 +4,8 @@ SUTTON-TCE design review
 The plan was reviewed before design work started, by reviewers who had no part in it and
 who had only the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan against the
-requirements added SR-1 and SR-2, and SR-3 was found while the tile schedule was built.
+requirements added SR-1 and SR-2. SR-3 was found while the tile schedule was built, and SR-4
+in the first placement of the top.
 Each fault below is fixed in *SUTTON-TCE plan* and
 *SUTTON-TCE interface*, and the last column names the test or run that covers it.
 
@@ -113,3 +114,14 @@ Each fault below is fixed in *SUTTON-TCE plan* and
      - minor
      - The result step is held to the block time less one cycle as well.
      - sequencer test at ``LANES`` = 1
+   * - SR-4
+     - The plan sends the strip records from the feeder at the west end to the reader at the
+       east end, the output credits back, and the distribution stage's reset to every tile,
+       each in one cycle across a row of about 630 um. A flop-to-flop path across it takes
+       about 1000 ps of repeaters at SS, and the placed top missed 1.0 GHz by 445 ps.
+     - serious
+     - Records and credits cross in one register stage per tile pitch, and the reset
+       reaches every tile and both ends through a balanced register tree, all placed in
+       the distribution strip.
+     - placed timing of the top, and top bench runs ``test=narrow_stall`` (capacities) and
+       ``test=reset_min`` (reset edges)
