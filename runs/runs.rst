@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run is named by its level and number. Stage is the last stage reached, slack is the
+flow's own report at SS in ``func`` before the clock tree (ideal clocks, estimated wires),
+and area is the placed cell area without taps. No run has been routed yet, so overflow and
+DRC counts are not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area (um2)
+     - Record
+   * - tile-1
+     - first complete tile, ``81bb5b3``
+     - detailed placement
+     - +23.0
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 51,738, 7,888
+     -
+   * - tile-2
+     - ``c6823dc``
+     - detailed placement
+     - +9.7
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 40,505, 6,290
+     - *Trial synthesis of the tile at each lane count*
+   * - top-1
+     - ``f6f5339``
+     - detailed placement
+     - -444.6
+     - -218,236.6
+     - not timed
+     - not routed
+     - not run
+     - 11,149, 2,029
+     - *Control paths across the row*
+   * - top-2
+     - registered credits, not committed
+     - detailed placement
+     - -165.0 to -1,236.9
+     - -1,991 to -43,850
+     - not timed
+     - not routed
+     - not run
+     - about 11,000
+     - *Control paths across the row*
+   * - top-3
+     - ``74ca09b``
+     - detailed placement
+     - +82.3
+     - 0
+     - +4.2
+     - not routed
+     - not run
+     - 11,108, 1,999
+     - *Control paths across the row*
