@@ -173,7 +173,7 @@ check: $(output_detail_place)
 	@grep -E "^(pass|FAIL|  |all)" $(BUILD_DIR)/logs/check_placed.log
 
 # Testbench runs
--include tb/bench.mk tools/bench.mk
+-include tb/bench.mk tools/bench.mk tools/xcheck.mk
 
 # Unit tests of the RTL against the reference model, one line each
 UNIT_TESTS := $(sort $(notdir $(patsubst %/files.f,%,$(wildcard tests/unit/*/files.f))))
