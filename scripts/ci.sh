@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-4}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+# Run one named step and keep its log
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "== $name"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($(($(date +%s) - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($(($(date +%s) - start)) s)"
+    tail -n 40 "$log_dir/$name.log"
+  fi
+}
+
+# Judge a step that ran in the background
+collect() {
+  local name=$1
+  local pid=$2
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "pass $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+  fi
+  tail -n 25 "$log_dir/$name.log"
+}
+
+# Start the sign-off function checks of both levels in the background
+signoff run signoff/tce_tile.toml --only lock,design,bench,mutants -j "$threads" \
+  --out build/signoff/ci_tile > "$log_dir/signoff_tile.log" 2>&1 &
+tile_checks=$!
+signoff run signoff/tce_top.toml --only lock,design,bench,mutants -j "$threads" \
+  --out build/signoff/ci_top > "$log_dir/signoff_top.log" 2>&1 &
+top_checks=$!
+
+# Check the reference model and the unit tests
+step model python3 model/tce_model.py check --count 100
+step unit make --no-print-directory unit
+
+# Take the tile through global placement, its flow checks and equivalence
+step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$threads"
+step tile_placed make --no-print-directory check LEVEL=tce_tile NUM_THREADS="$threads"
+step tile_early make --no-print-directory early LEVEL=tce_tile NUM_THREADS="$threads"
+
+# Judge the top's constraints on its synthesized netlist
+step top_views make --no-print-directory views LEVEL=tce_tile NUM_THREADS="$threads"
+step top_early make --no-print-directory early LEVEL=tce_top NUM_THREADS="$threads"
+
+collect signoff_tile "$tile_checks"
+collect signoff_top "$top_checks"
+
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
