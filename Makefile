@@ -179,6 +179,15 @@ check: $(output_detail_place)
 UNIT_TESTS := $(sort $(notdir $(patsubst %/files.f,%,$(wildcard tests/unit/*/files.f))))
 unit_command = $(if $(wildcard tests/unit/$(1)/run.sh),tests/unit/$(1)/run.sh,tests/unit/run_top_test.sh $(1))
 
+# Every tile-to-tile net on one track across its channel, on the top's layout
+ALIGN_STAGE ?= detail_place
+.PHONY: pin-alignment
+pin-alignment: $(BUILD_DIR)/$(ALIGN_STAGE).odb
+	@ALIGN_DEF=$(BUILD_DIR)/$(ALIGN_STAGE).def openroad -exit -no_splash flow/pin_alignment.tcl \
+	  > $(BUILD_DIR)/logs/pin_alignment.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|found|u_tile|pin alignment|[0-9]+ nets)" $(BUILD_DIR)/logs/pin_alignment.log | head -n 40; \
+	  exit $$status
+
 .PHONY: unit ci
 unit:
 	@mkdir -p build/unit
