@@ -119,9 +119,56 @@ Tile schedule
 
 Cycle 0 of a block is the edge at which its fourth beat enters the tile's input bus
 register. The schedule is fixed and independent of the data and format. The front half
-(statistics, axis, shape scores and start endpoints) takes ``FRONT_CYCLES``, the endpoint
-fit takes ``FIT_CYCLES``, and the result enters the result register at
-``RESULT_CYCLE``. Both figures follow from ``LANES`` in the RTL's schedule header.
+(statistics, axis, shape scores and start endpoints) hands the block to the endpoint fit at
+``FRONT_CYCLES``, the fit takes ``FIT_CYCLES``, and the result enters the result register at
+``RESULT_CYCLE`` = ``FRONT_CYCLES`` + ``FIT_CYCLES`` + 1. The fit runs its four candidates
+round robin through the lanes in twelve slots of at least 12 cycles, so that one
+candidate's refit solve overlaps the other candidates' passes. All figures follow from
+``LANES`` in the RTL's schedule header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Block time
+     - ``FRONT_CYCLES``
+     - ``FIT_CYCLES``
+     - ``RESULT_CYCLE``
+     - Limit
+     - Legal
+   * - 1
+     - 400
+     - 69
+     - 260
+     - 330
+     - 399
+     - yes
+   * - 2
+     - 256
+     - 69
+     - 164
+     - 234
+     - 250
+     - yes
+   * - 3
+     - 192
+     - 69
+     - 162
+     - 232
+     - 188
+     - no
+   * - 4
+     - 160
+     - 69
+     - 160
+     - 230
+     - 154
+     - no
+
+The limit is the architecture's result step, and at ``LANES`` = 1 also the block time less
+one cycle, because the result must enter the result register before the next block
+starts. ``LANES`` 3 and 4 elaborate and encode correctly, but their schedules are longer
+than their rows allow, so they are not legal. The engine is built at ``LANES`` = 2.
 
 Latency
 -------
@@ -153,6 +200,73 @@ read to the edge at which an output SRAM samples its write.
    * - Total, the same for every tile
      -
      - 16 + ``RESULT_CYCLE``
+
+Floorplan
+---------
+
+The tile's core is sized from its synthesized cell area at the starting utilization of 58%,
+with a height three times its width. The trial synthesis at ``LANES`` = 2 gave 5,594 um2 of
+cells (38,733 cells), so the core is about 9,600 um2, and the outline, rounded up to the
+sites and to whole steps of the M4 and M5 tracks, is 57.456 x 170.640 um (run tile-2). The
+estimate of 24,000 cells would have given about 42 x 127 um. Every west bus pin has its east partner at the same
+height on the same M4 track, in the central part of each side. ``clk``, ``rst_n`` and
+``scan_en`` enter at the middle of the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top region, west to east
+     - Width (um)
+     - Content
+   * - West end
+     - about 100
+     - stream writer, configuration queue and feeder, with the four input SRAMs as two
+       mirrored pairs whose pin edges face a logic channel
+   * - Tile row
+     - 8 x 57.456 + 7 x 7.776 = 514.08
+     - ``u_tile0`` to ``u_tile7``, R0, at a pitch of 65.664 um, with channels that hold no
+       cells
+   * - East end
+     - about 60
+     - collector, strip-record FIFO and stream reader, with the two output SRAMs as one
+       mirrored pair facing the logic
+
+The die is 628.02 x 181.98 um. The channel of 7.776 um is the smallest whole number of
+site and track steps above 7.5 um, and stays under the limit of 10 um. A distribution strip
+8.1 um tall runs under the tile row and holds the clock, reset and scan-enable buffers
+and the register stages of the row crossings. The SRAMs have all their pins on M4 on one
+edge, so that edge faces the logic that uses them.
+
+Timing budgets
+--------------
+
+A bus hop runs from a bus register in one tile to the bus register of the next, so the two
+tiles' parts of it, the channel, the skew between the tiles and the setup uncertainty
+must fit in the 1000 ps period. The tile takes 650 ps of input delay and 600 ps of output
+delay, which leaves 370 ps from its clock to its east pin and 320 ps from its west pin to
+its register. The hop then needs 370 + 10 + 320 + 70 + 30 = 800 ps, and 200 ps is left.
+
+Hold is the harder side, because 266 nets cross each channel between clock trees built
+in separate tiles. The earliest launch of the west neighbour is 45 ps at FF, and the skew
+that its clock may lead is 70 ps (30 ps for its port register against its own mean
+arrival and 40 ps between adjacent tile clock pins), so the tile's minimum input delay is
+-25 ps. The tile's own hold repair pads its input paths to meet it once for all eight
+copies, and the top's clock tree must keep adjacent tile clock pins within 40 ps of each
+other. The derivation and the other ports are in ``constraints/README.rst``.
+
+The top's stream ports take the budgets of the specification: 450 ps on the west stream and
+400 ps on the east stream, counted from the mean clock arrival at the registers. SRAM paths
+are budgeted at 1.4 times their typical delay, the ratio of the library's LVT flop at SS to
+TT, because the macro has only a typical view. The constraints derate the SRAM by 10%, and
+the flow checks the remaining factor on every SRAM path. All SRAM timing is an estimate.
+
+Power
+-----
+
+The static IR drop limit of 3% a rail is shared between the levels, whose drops add: 1% for
+the tile and 2% for the top, with 6 mW assumed for each SRAM. The tile has M1 and M2 rails
+and M5 straps, with its supply pins on M5. The top adds M6 and M7 straps and an M8 and M9
+mesh, fed at bump positions on M9.
 
 Clocks
 ------
