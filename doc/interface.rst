@@ -207,8 +207,11 @@ limits are reached.
      - Blocks held at the input side
    * - 16 to 128
      - 512
-     - min(256, 32 *W*) rounded down to whole strips
-   * - 1 to 15
+     - all blocks of the first 256 / *W* strips (rounded down), and part of the next
+   * - 9 to 15
+     - 32 *W*
+     - all blocks of the first 256 / *W* strips (rounded down), and part of the next
+   * - 1 to 8
      - 32 *W*
      - 32 *W*
 
@@ -220,7 +223,7 @@ input strip. Nothing is lost or reordered in any case.
 on the first beat that finds its ring word occupied or the strip queue full, and a
 configuration packet that arrives while it is low waits like any other beat. Once
 ``m_axis_tready`` rises again after a stall, the engine sends at most one block every two
-cycles until the output buffer is empty.
+cycles on average until the output buffer is empty. Two blocks may go out back to back.
 
 Throughput and latency
 ----------------------
@@ -325,7 +328,8 @@ Tile behaviour
 Each cycle the input bus register loads the west pins and drives the east pins. It passes
 the data and format unchanged, the tag less one (modulo 8), and the valid bit only when
 the tag was not 0. A valid beat with tag 0 is taken by the tile as the next row of its
-block, rows 0 to 3 in order.
+block, rows 0 to 3 in order. The format of the fourth row applies to the block, and the
+feeder sends the same format with all four rows.
 
 The rising edge at which the fourth row enters the input bus register is cycle 0 of the
 block. At cycle ``RESULT_CYCLE`` the encoded block enters the result bus register, and
