@@ -45,13 +45,14 @@ export MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SYNTH_BLACKBOXES SYN
 # Script of a stage: flow/top_STAGE.tcl where the level has its own
 stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
 
-.PHONY: all synth floorplan place check equivalence ci-flow early-def early image record-picture views clean-level FORCE
+.PHONY: all synth floorplan place route check equivalence ci-flow early-def early image record-picture views clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
 
 # Stages in order, each with the one before it
-LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place
+LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place \
+  cts cts_repair global_route detail_route final
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_scan_swap := pdn
@@ -59,6 +60,11 @@ previous_global_place := scan_swap
 previous_scan_stitch := global_place
 previous_repair := scan_stitch
 previous_detail_place := repair
+previous_cts := detail_place
+previous_cts_repair := cts
+previous_global_route := cts_repair
+previous_detail_route := global_route
+previous_final := detail_route
 
 output_synth := $(BUILD_DIR)/synth.v
 $(foreach stage,$(LAYOUT_STAGES),$(eval output_$(stage) := $(BUILD_DIR)/$(stage).odb))
@@ -68,6 +74,8 @@ synth: $(output_synth)
 floorplan: $(output_scan_swap)
 place: $(output_detail_place) image
 	@cat $(BUILD_DIR)/reports/detail_place.summary.txt
+route: $(output_final)
+	@cat $(BUILD_DIR)/reports/final.scenes.txt
 $(LAYOUT_STAGES): %: $(BUILD_DIR)/%.odb
 
 # Inputs that make a stage run again when their content changes
@@ -104,6 +112,14 @@ $(output_$(1)): $(BUILD_DIR)/keys/$(1).key | $(output_$(previous_$(1)))
 	echo "$(1) took $$$$(($$$$(date +%s) - start)) s"
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# The stages behind the clock tree also read the scene set-up, the
+# extraction rules and the cells' layouts
+TREE_STAGES := cts_repair global_route detail_route final
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(foreach stage,$(TREE_STAGES),$(eval $(BUILD_DIR)/keys/$(stage).key: private LAYOUT_INPUTS += flow/scenes.tcl $(RCX_RULES)))
 
 # Picture of the placed level
 image: $(BUILD_DIR)/detail_place.png
@@ -173,7 +189,7 @@ check: $(output_detail_place)
 	@grep -E "^(pass|FAIL|  |all)" $(BUILD_DIR)/logs/check_placed.log
 
 # Testbench runs
--include tb/bench.mk tools/bench.mk tools/xcheck.mk
+-include tb/bench.mk tools/bench.mk tools/xcheck.mk tools/scan.mk
 
 # Unit tests of the RTL against the reference model, one line each
 UNIT_TESTS := $(sort $(notdir $(patsubst %/files.f,%,$(wildcard tests/unit/*/files.f))))
