@@ -252,7 +252,7 @@ that its clock may lead is 70 ps (30 ps for its port register against its own me
 arrival and 40 ps between adjacent tile clock pins), so the tile's minimum input delay is
 -25 ps. The tile's own hold repair pads its input paths to meet it once for all eight
 copies, and the top's clock tree must keep adjacent tile clock pins within 40 ps of each
-other. The derivation and the other ports are in ``constraints/README.rst``.
+other. The derivation and the other ports are in *Tile constraints*, section *Port budgets*.
 
 The top's stream ports take the budgets of the specification: 450 ps on the west stream and
 400 ps on the east stream, counted from the mean clock arrival at the registers. SRAM paths
