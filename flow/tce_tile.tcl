@@ -51,3 +51,19 @@ set placed_utilisation_max 0.75
 set core_aspect_range {2.7 3.3}
 set side_pin_span {0.2 0.8}
 set slvt_share_max 0.35
+
+# Clock tree
+# The tree is priced and routed on M4 and M5, whose resistance is well under
+# the platform's average for clock wires, so its estimate uses M5.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# Timing repair behind the tree
+# Hold keeps 6 ps in hand, which flat timing across the row takes from a tile.
+set setup_margin 10
+set hold_margin 6
+
+# Routing and fill
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
