@@ -3,7 +3,8 @@ design = "designs/tce_tile.json"
 
 [files]
 synth = "build/tce_tile/synth.v"
-def = "build/tce_tile/detail_place.def"
+def = "build/tce_tile/final.def"
+gds = "build/tce_tile/final.gds"
 
 [[mode]]
 name = "func"
