@@ -3,8 +3,8 @@ Runs
 
 Each run is named by its level and number. Stage is the last stage reached, slack is the
 flow's own report at SS in ``func`` before the clock tree (ideal clocks, estimated wires),
-and area is the placed cell area without taps. No run has been routed yet, so overflow and
-DRC counts are not available.
+and area is the placed cell area without taps. Runs that stop at placement have no
+overflow or DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,16 @@ DRC counts are not available.
      - not run
      - 40,505, 6,290
      - *Trial synthesis of the tile at each lane count*
+   * - tile-3
+     - ``c6823dc``
+     - final layout and GDS
+     - +5.7 (propagated clocks, extracted wires)
+     - 0
+     - +0.3 at FF
+     - none (2 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 45,058, 6,666
+     - *Tile clock tree and routing*
    * - top-1
      - ``f6f5339``
      - detailed placement
