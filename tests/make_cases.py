@@ -73,6 +73,49 @@ def pattern_block(rng):
     return rng.choice(model.tie_blocks() + extra_patterns())
 
 
+def shape_block(shape, colours):
+    """Cycle each subset of a mode 1 shape through its own list of opaque colours."""
+    mask = model.SHAPE_MASKS[shape]
+    texels = []
+    taken = [0, 0]
+    for i in range(16):
+        subset = (mask >> i) & 1
+        texels.append(list(colours[subset][taken[subset] % len(colours[subset])]) + [255])
+        taken[subset] += 1
+    return texels
+
+
+def pbit_margin_blocks():
+    """Mode 1 subsets whose p-bit is won by exactly three."""
+    # Put a 1 in each of the six endpoint channels in turn. Odd levels win on the 127 beside
+    # it by three, and a 1 is as close to both levels, so the margin rests on its square.
+    far = [[202, 130, 254], [130, 254, 202]]
+    blocks = []
+    for endpoint in range(2):
+        for channel in range(3):
+            pair = [[41, 61, 21], [121, 101, 81]]
+            pair[endpoint][channel] = 1
+            pair[endpoint][(channel + 1) % 3] = 127
+            blocks.append(shape_block(13, [pair, far]))
+    return blocks
+
+
+def refit_clamp_blocks():
+    """Mode 1 blocks whose subset 1 refit puts green below zero."""
+    # Ramp red over subset 1 while green falls to zero halfway, so that the least-squares line
+    # overshoots. The axis sign decides which end is high, so both directions are sent.
+    reds = [0, 36, 73, 109, 146, 182, 219, 255]
+    greens = [60, 40, 20, 0, 0, 0, 0, 0]
+    falling = [[red, green, 90] for red, green in zip(reds, greens)]
+    rising = [[red, green, 90] for red, green in zip(reds, reversed(greens))]
+    return [shape_block(13, [[[200, 200, 20], [220, 230, 40]], falling]),
+            shape_block(13, [[[20, 200, 200]], rising])]
+
+
+def narrow_blocks():
+    return pbit_margin_blocks() + refit_clamp_blocks()
+
+
 def blocks_for(rng, count, patterns=False):
     if patterns:
         return [pattern_block(rng) for _ in range(count)]
@@ -306,6 +349,11 @@ def run_patterns(rng):
         width = 16
         segment.beats.append(packet(number & 1, width, 0x80 + number))
         segment.beats.extend(strip_beats(blocks_for(rng, width, patterns=True)))
+
+    # Send each narrow block eight times over, so that every tile of the round robin gets it
+    narrow = [texels for texels in narrow_blocks() for _ in range(8)]
+    segment.beats.append(packet(1, len(narrow), 0x90))
+    segment.beats.extend(strip_beats(narrow))
     return [segment]
 
 
@@ -357,6 +405,7 @@ def write_tile(rng):
     while len(blocks) < 400:
         generator = TILE_GENERATORS[len(blocks) % len(TILE_GENERATORS)]
         blocks.append((rng.randrange(2), generator(rng)))
+    blocks.extend((1, texels) for texels in narrow_blocks())
 
     row_lines = []
     result_lines = []
