@@ -281,7 +281,8 @@ proc stitch_chain {previous insts name} {
   $end setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
   $end setPlacementStatus PLACED
   [$end findITerm A] connect $previous
-  set out_net [odb::dbNet_create $block $name]
+  # Name the net apart from its driver, because netlist readers refuse a shared name
+  set out_net [odb::dbNet_create $block ${name}_out]
   [$end findITerm Y] connect $out_net
   return $out_net
 }
