@@ -8,7 +8,10 @@ EQCHECK := eqcheck
 TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version)
 
 # laypnr's own settings reach the flow through these hooks
-export FLOW_HOOKS := tools/laypnr.tcl
+# A level with hardened blocks (MACRO_GDS) takes a second file, which also
+# merges the blocks' layouts into its GDS and sources the first.
+export FLOW_HOOKS = $(if $(MACRO_GDS),tools/laypnr_blocks.tcl,tools/laypnr.tcl)
+FLOW_HOOK_FILES = $(FLOW_HOOKS) $(if $(MACRO_GDS),tools/laypnr.tcl)
 
 # Synthesis, then the list of RTL files that it read
 synth_cmd = $(GATESYN) --run-record $(BUILD_DIR)/synth.run.json tools/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 \
