@@ -26,7 +26,11 @@ SYNTH_BLACKBOXES := tce_tile
 SYNTH_KEEP_MODULES := tce_stream_writer tce_feeder tce_fifo tce_collector tce_stream_reader tce_reset_sync \
   tce_reset_stage tce_row_hop
 SYNTH_MACRO_LIBS := $(SRAM_LIB)
-OWN_STAGE_SCRIPTS := floorplan pdn global_place scan_stitch
+OWN_STAGE_SCRIPTS := floorplan pdn global_place scan_stitch cts cts_repair global_route detail_route final
+# The final GDS takes in the routed tile's layout. The kit has no layout of
+# the SRAM, which stays an empty cell.
+MACRO_GDS := build/tce_tile/final.gds
+GDS_ALLOW_EMPTY := fakeram_256x128
 EARLY_STAGE := synth
 EARLY_INPUT := $(BUILD_DIR)/synth.v
 endif
@@ -34,6 +38,8 @@ MACRO_LEFS ?=
 MACRO_LIBS_SS ?=
 MACRO_LIBS_FF ?=
 MACRO_LIBS_TT ?=
+MACRO_GDS ?=
+GDS_ALLOW_EMPTY ?=
 SYNTH_BLACKBOXES ?=
 SYNTH_KEEP_MODULES ?=
 SYNTH_MACRO_LIBS ?=
@@ -41,6 +47,7 @@ OWN_STAGE_SCRIPTS ?=
 EARLY_STAGE ?= detail_place
 EARLY_INPUT ?= $(BUILD_DIR)/detail_place.def
 export MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS
+export MACRO_GDS GDS_ALLOW_EMPTY
 
 # Script of a stage: flow/top_STAGE.tcl where the level has its own
 stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
@@ -76,6 +83,7 @@ place: $(output_detail_place) image
 	@cat $(BUILD_DIR)/reports/detail_place.summary.txt
 route: $(output_final)
 	@cat $(BUILD_DIR)/reports/final.scenes.txt
+	@if [ -f $(BUILD_DIR)/reports/final.clocks.txt ]; then cat $(BUILD_DIR)/reports/final.clocks.txt; fi
 $(LAYOUT_STAGES): %: $(BUILD_DIR)/%.odb
 
 # Inputs that make a stage run again when their content changes
@@ -83,7 +91,7 @@ $(LAYOUT_STAGES): %: $(BUILD_DIR)/%.odb
 SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) flow/platform.mk $(RTL_DIR)/$(TOP).v $(wildcard $(RTL_DIR)/*.vh) \
   $(SYNTH_MACRO_LIBS) $$(cat $(BUILD_DIR)/synth.sources 2>/dev/null)
 SYNTH_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES)
-LAYOUT_INPUTS = flow/common.tcl flow/$(LEVEL).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOKS) $(MACRO_LEFS) $(MACRO_LIBS_SS)
+LAYOUT_INPUTS = flow/common.tcl flow/$(LEVEL).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOK_FILES) $(MACRO_LEFS) $(MACRO_LIBS_SS)
 LAYOUT_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(LAYOUT_DONT_USE) $(SCAN_MAP)
 
 $(BUILD_DIR)/keys/synth.key: FORCE
@@ -121,6 +129,14 @@ export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(foreach stage,$(TREE_STAGES),$(eval $(BUILD_DIR)/keys/$(stage).key: private LAYOUT_INPUTS += flow/scenes.tcl $(RCX_RULES)))
 
+# The top's tree stages run the tile's scripts and report its clock pins
+# after them, and its final stage also reads the tile's layout.
+ifeq ($(LEVEL),tce_top)
+$(foreach stage,cts $(TREE_STAGES),$(eval $(BUILD_DIR)/keys/$(stage).key: private LAYOUT_INPUTS += \
+  flow/top_clocks.tcl $(filter-out flow/cts.tcl,flow/$(stage).tcl)))
+$(BUILD_DIR)/keys/final.key: private LAYOUT_INPUTS += $(MACRO_GDS)
+endif
+
 # Picture of the placed level
 image: $(BUILD_DIR)/detail_place.png
 $(BUILD_DIR)/detail_place.png: $(output_detail_place)
@@ -135,7 +151,8 @@ record-picture: $(output_detail_place)
 
 # Abstract and timing views of the level, one corner a session, typical too
 # The views' SDC leaves out set_driving_cell, whose slow-library driver the
-# model would count into every arc.
+# model would count into every arc. The views' key holds their source stage,
+# so views from another stage are written again.
 VIEW_SOURCE ?= detail_place
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEW_SDC := $(VIEWS_DIR)/$(LEVEL).views.sdc
@@ -145,18 +162,30 @@ views: $(VIEW_FILES)
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(VIEWS_DIR)
 	grep -v "^ *set_driving_cell" $< > $@
-$(VIEW_FILES) &: $(output_$(VIEW_SOURCE)) $(VIEW_SDC) flow/views.tcl flow/common.tcl
+$(VIEWS_DIR)/views.key: FORCE | $(output_$(VIEW_SOURCE)) $(VIEW_SDC)
+	@STAMP_WORDS='$(TOOL_VERSIONS) $(VIEW_SOURCE) $(LIBS_SS)' flow/stamp.sh $@ \
+	  $(output_$(VIEW_SOURCE)) $(VIEW_SDC) flow/views.tcl flow/common.tcl $(FLOW_HOOKS) $(RCX_RULES)
+$(VIEW_FILES) &: $(VIEWS_DIR)/views.key | $(output_$(VIEW_SOURCE)) $(VIEW_SDC)
 	@echo "== views $(LEVEL) from $(VIEW_SOURCE)"
 	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=SS $(call layout_cmd,views,views_ss)
 	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=FF $(call layout_cmd,views,views_ff)
 	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=TT $(call layout_cmd,views,views_tt)
 	@ls $(VIEW_FILES)
 
-# The tile's views for the top, made when missing
-# After a change to the tile, run make views LEVEL=tce_tile to bring them up to date.
+# The tile's views for the top, brought up to date from TILE_VIEW_SOURCE
+# The top's later stages need the routed tile's views. Give
+# TILE_VIEW_SOURCE=detail_place to place the top before the tile is routed.
+TILE_VIEW_SOURCE ?= final
+# The tile's make runs without the top's exported settings, which would
+# otherwise stand in for its own.
+LEVEL_VARIABLES := BUILD_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT \
+  SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY
 ifneq ($(LEVEL),tce_tile)
-$(TILE_VIEWS_DIR)/%:
-	$(MAKE) --no-print-directory LEVEL=tce_tile views
+.PHONY: tile-views
+tile-views:
+	@env $(foreach variable,$(LEVEL_VARIABLES),-u $(variable)) \
+	  $(MAKE) --no-print-directory LEVEL=tce_tile VIEW_SOURCE=$(TILE_VIEW_SOURCE) views
+$(TILE_VIEWS_DIR)/%: tile-views ;
 endif
 
 # Flow check for CI, through global placement, then the equivalence of its netlist

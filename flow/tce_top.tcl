@@ -94,3 +94,33 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_end_inverter INVx2_ASAP7_75t_L
 set scan_end_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+# The tiles are sinks whose models carry their own tree, so the builder
+# clocks their pins that much ahead of the top's registers. The SRAMs
+# are taken off the clock before the tree and get a buffer of their own
+# on it after.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_clock_pin clk
+# The SRAM asks for 50 ps of hold, about five buffers on each input. It is
+# clocked ahead of the registers instead, from the tree net nearest that
+# lead within reach, because its writes keep over 250 ps of setup slack.
+set sram_clock_lead 70
+set sram_clock_reach 150
+set tile_clock_pin clk
+set adjacent_tile_skew_max 40
+set tile_pin_balance 10
+set tile_pin_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Timing repair behind the tree
+# Hold is repaired to zero slack. The top's repair already counts what
+# switching neighbours take from hold, and a margin on top of that padded
+# hundreds of ends that met hold, at about eight buffers each.
+set setup_margin 10
+set hold_margin 0
+
+# Routing and fill
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

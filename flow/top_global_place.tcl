@@ -123,8 +123,15 @@ foreach {pattern point} $strip_units {
 close $record
 puts "fixed $fixed cells of the control units in the strip"
 
+# Place, with scan_en left unbuffered
+# The placer's timing-driven buffering would build the scan_en tree on a
+# half-spread placement, and its buffers then pull flops of the west end
+# to the east end. Repair buffers scan_en on the legal placement instead.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set scan_enable_net [get_nets -of_objects [get_ports $scan_enable_port]]
+set_dont_touch $scan_enable_net
 global_placement -timing_driven -density $place_density -overflow $place_overflow {*}[tool_options global_placement]
+unset_dont_touch $scan_enable_net
 
 report_stage global_place
 save_design global_place
