@@ -74,6 +74,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set tile_net [output_net $last_tile "$scan_out_port\[$chain\]"]
   set old [$out_bterm getNet]
   $out_bterm disconnect
+
+  # Rename the tile's net, which kept the port's name, so that no netlist
+  # writer takes it for the port and gives the port two drivers
+  if {[$tile_net getName] eq "$scan_out_port\[$chain\]"} {
+    $tile_net rename "[$last_tile getName]_${scan_out_port}_$chain"
+  }
   set east_net [stitch_chain $tile_net [lindex $east_bands $chain] "scan_east_driver_$chain"]
   $out_bterm connect $east_net
   if {$old ne "NULL" && $old ne $tile_net} {

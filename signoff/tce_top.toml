@@ -3,7 +3,8 @@ design = "designs/tce_top.json"
 
 [files]
 synth = "build/tce_top/synth.v"
-def = "build/tce_top/detail_place.def"
+def = "build/tce_top/final.def"
+gds = "build/tce_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,8 @@ sdc = ["constraints/tce_top.sdc"]
 [[macro]]
 name = "tce_tile"
 lef = "build/tce_tile/views/tce_tile.lef"
+gds = "build/tce_tile/final.gds"
+report = "build/signoff/tile_full/report.json"
 lib = { slow = "build/tce_tile/views/tce_tile_ss.lib", fast = "build/tce_tile/views/tce_tile_ff.lib", typical = "build/tce_tile/views/tce_tile_tt.lib" }
 
 # Project model with plain writes; the platform's ORs each write into the old word
@@ -83,3 +86,9 @@ input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Bump positions on M9, one VDD and one VSS column a tile pitch apart, as the
+# top's power grid script writes them
+[power]
+sources.VDD = [["M9", 34.360, 22.140], ["M9", 34.360, 65.340], ["M9", 34.360, 108.540], ["M9", 34.360, 151.740], ["M9", 120.760, 22.140], ["M9", 120.760, 65.340], ["M9", 120.760, 108.540], ["M9", 120.760, 151.740], ["M9", 207.160, 22.140], ["M9", 207.160, 65.340], ["M9", 207.160, 108.540], ["M9", 207.160, 151.740], ["M9", 293.560, 22.140], ["M9", 293.560, 65.340], ["M9", 293.560, 108.540], ["M9", 293.560, 151.740], ["M9", 379.960, 22.140], ["M9", 379.960, 65.340], ["M9", 379.960, 108.540], ["M9", 379.960, 151.740], ["M9", 466.360, 22.140], ["M9", 466.360, 65.340], ["M9", 466.360, 108.540], ["M9", 466.360, 151.740], ["M9", 552.760, 22.140], ["M9", 552.760, 65.340], ["M9", 552.760, 108.540], ["M9", 552.760, 151.740]]
+sources.VSS = [["M9", 74.960, 22.140], ["M9", 74.960, 65.340], ["M9", 74.960, 108.540], ["M9", 74.960, 151.740], ["M9", 161.360, 22.140], ["M9", 161.360, 65.340], ["M9", 161.360, 108.540], ["M9", 161.360, 151.740], ["M9", 247.760, 22.140], ["M9", 247.760, 65.340], ["M9", 247.760, 108.540], ["M9", 247.760, 151.740], ["M9", 334.160, 22.140], ["M9", 334.160, 65.340], ["M9", 334.160, 108.540], ["M9", 334.160, 151.740], ["M9", 420.560, 22.140], ["M9", 420.560, 65.340], ["M9", 420.560, 108.540], ["M9", 420.560, 151.740], ["M9", 506.960, 22.140], ["M9", 506.960, 65.340], ["M9", 506.960, 108.540], ["M9", 506.960, 151.740], ["M9", 593.360, 22.140], ["M9", 593.360, 65.340], ["M9", 593.360, 108.540], ["M9", 593.360, 151.740]]
