@@ -58,9 +58,9 @@ step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$th
 step tile_placed make --no-print-directory check LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_early make --no-print-directory early LEVEL=tce_tile NUM_THREADS="$threads"
 
-# Judge the top's constraints on its synthesized netlist
-step top_views make --no-print-directory views LEVEL=tce_tile NUM_THREADS="$threads"
-step top_early make --no-print-directory early LEVEL=tce_top NUM_THREADS="$threads"
+# Judge the top's constraints on its synthesized netlist, with the placed tile's views
+step tile_views make --no-print-directory views LEVEL=tce_tile NUM_THREADS="$threads"
+step top_early make --no-print-directory early LEVEL=tce_top TILE_VIEW_SOURCE=detail_place NUM_THREADS="$threads"
 
 collect signoff_tile "$tile_checks"
 collect signoff_top "$top_checks"
