@@ -106,6 +106,7 @@ module tce_top_tb;
   integer low_edges;
   integer high_edges;
   bit reset_seen;
+  bit released;
   integer reset_number;
   integer window_errors;
   bit first_beat_pending;
@@ -210,6 +211,9 @@ module tce_top_tb;
         reset_seen = 1'b1;
       end
     end else begin
+      if (reset_seen) begin
+        released = 1'b1;
+      end
       low_edges = 0;
       if (high_edges < 1000000) begin
         high_edges = high_edges + 1;
@@ -244,7 +248,9 @@ module tce_top_tb;
     end
 
     // Compare an output block with the model
-    if (m_fire && reset_seen && !(rst_n === 1'b0 && low_edges >= RESET_FALL_EDGES)) begin
+    // Ignore transfers during the first reset, whose state before it is unknown
+    // until the handshakes have cleared.
+    if (m_fire && released && !(rst_n === 1'b0 && low_edges >= RESET_FALL_EDGES)) begin
       last_activity_cycle = cycle;
       if (draining) begin
         if (drain_blocks == 0) begin
@@ -494,6 +500,7 @@ module tce_top_tb;
     low_edges = 0;
     high_edges = 0;
     reset_seen = 1'b0;
+    released = 1'b0;
     reset_number = 0;
     window_errors = 0;
     first_beat_pending = 1'b0;
