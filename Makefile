@@ -233,6 +233,22 @@ pin-alignment: $(BUILD_DIR)/$(ALIGN_STAGE).odb
 	  grep -E "^(FAIL|found|u_tile|pin alignment|[0-9]+ nets)" $(BUILD_DIR)/logs/pin_alignment.log | head -n 40; \
 	  exit $$status
 
+# Flat timing of the top with every tile's netlist and parasitics, from the
+# sign-off runs of both levels, one mode and corner a session
+FLAT_TILE_SIGNOFF ?= build/signoff/tile_full
+FLAT_TOP_SIGNOFF ?= build/signoff/top_full
+FLAT_RUNS := func:SS func:FF shift:SS shift:FF
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p build/flat
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run#*:}; \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
+	    SDC_FILE=constraints/tce_top.sdc sta -no_init -no_splash -exit -threads $(NUM_THREADS) flow/flat_timing.tcl \
+	    > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep "^flat " build/flat/$$mode.$$corner.log || { echo "FAIL flat $$mode $$corner: no result"; status=1; }; \
+	done; exit $$status
+
 .PHONY: unit ci
 unit:
 	@mkdir -p build/unit
