@@ -79,3 +79,13 @@ overflow or DRC count.
      - not run
      - 11,108, 1,999
      - *Control paths across the row*
+   * - top-4
+     - ``2ebed05``
+     - final layout and GDS
+     - +32.3 (flow), +84.4 (sign-off)
+     - 0
+     - +0.9 (flow), +7.3 (sign-off) at FF
+     - none
+     - 0
+     - 2,162 um2 of the top's own cells
+     - *Top clock tree and routing*, *First sign-off of the routed top*
