@@ -5,14 +5,25 @@ source tools/laypnr.tcl
 # Merge the blocks' layouts into the GDS beside the cells'
 # Macros that match GDS_ALLOW_EMPTY have no layout in the kit, so write_gds
 # is told to leave them as empty cells rather than stop.
+# The routed repair pads only the ends that miss hold too. Without
+# -hold_missed_only it put 903 buffers on a top where four ends missed by
+# under 3 ps.
 rename tool_hook cell_hook
 proc tool_hook {point} {
-  if {$point ne "gds"} {
-    return [cell_hook $point]
+  switch $point {
+    gds {
+      set cells [concat $::env(CELL_GDS) $::env(MACRO_GDS)]
+      write_gds -tech $::env(LAYER_TECH) -cells $cells -allow_empty $::env(GDS_ALLOW_EMPTY) $::build/final.gds
+      puts "wrote $::build/final.gds with [join $::env(MACRO_GDS) {, }]"
+    }
+    routed {
+      repair_routed_timing -setup_margin 0 -hold_margin 0 -hold_args {-hold_missed_only} \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+    }
+    default {
+      return [cell_hook $point]
+    }
   }
-  set cells [concat $::env(CELL_GDS) $::env(MACRO_GDS)]
-  write_gds -tech $::env(LAYER_TECH) -cells $cells -allow_empty $::env(GDS_ALLOW_EMPTY) $::build/final.gds
-  puts "wrote $::build/final.gds with [join $::env(MACRO_GDS) {, }]"
 }
 
 # Pad only the ends that miss hold
