@@ -345,5 +345,8 @@ Scan
 ----
 
 Every flop of both levels is a scan flop after implementation. Four chains run from
-``scan_in[k]`` through the engine's own flops and the eight tiles to ``scan_out[k]``. The
-RTL ties ``scan_out`` low. In functional operation ``scan_en`` must be held at 0.
+``scan_in[k]`` through the eight tiles and then the engine's own flops to ``scan_out[k]``,
+13,536 to 13,546 flops each in the routed engine. Data shifts through a chain without
+inversion. The tile's RTL ties its ``scan_out`` low, and the engine's RTL joins the tiles'
+chains from ``scan_in`` to ``scan_out``, so the chains exist in full only after
+implementation. In functional operation ``scan_en`` must be held at 0.

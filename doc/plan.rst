@@ -266,7 +266,13 @@ Power
 The static IR drop limit of 3% a rail is shared between the levels, whose drops add: 1% for
 the tile and 2% for the top, with 6 mW assumed for each SRAM. The tile has M1 and M2 rails
 and M5 straps, with its supply pins on M5. The top adds M6 and M7 straps and an M8 and M9
-mesh, fed at bump positions on M9.
+mesh of 1.6 um straps at a 10.8 um pitch for each net, fed by bumps on M9.
+
+The bumps lie on a 40 um grid centred on the core, VDD and VSS in a checkerboard, so every
+column and every row has bumps of both nets and the SRAMs at the two ends of the row have a
+bump of each net within 30 um. Each bump is a 16 um pad that feeds the M9 straps of its net
+under it. The top's power grid stage writes the feed points of every pad, and the sign-off
+configuration takes them from that file.
 
 Clocks
 ------
@@ -315,8 +321,10 @@ Scan
 
 Each tile has four scan chains from ``scan_in[k]`` on its west edge to ``scan_out[k]`` on
 its east edge, at the same height, so the top joins them through all eight tiles into four
-chains from the engine's ``scan_in`` to its ``scan_out``. The top's own flops join the
-chains at the ends of the row. Flops are replaced by scan flops after the floorplan and
+chains from the engine's ``scan_in`` to its ``scan_out``. The top's own flops follow the
+last tile: each chain passes the flops at the east end and then those at the west end, and
+leaves on the west edge, where ``scan_out`` sits beside ``scan_in``. The first tile's scan
+inputs are thus driven by the engine's ports, as in the RTL. Flops are replaced by scan flops after the floorplan and
 stitched in order of location after a first global placement. The library's scan flop has
 only an inverted output, so the chains invert, and the scan shift simulation allows for
 that.

@@ -63,15 +63,16 @@ set strap_offset 0.3
 set upper_straps {
   M6 {0.288 0.096 5.4 1.0}
   M7 {0.544 0.128 10.8 2.0}
-  M8 {1.6 1.0 21.6 4.0}
-  M9 {1.6 1.0 21.6 8.0}
+  M8 {1.6 1.0 10.8 4.0}
+  M9 {1.6 1.0 10.8 8.0}
 }
 set supply_pin_layer M9
 # M5 straps over the SRAMs, across their M4 supply stripes
 set sram_strap_pitch 2.16
-# Bumps on a square grid, VDD and VSS in alternate columns, each on the
-# nearest M9 strap of its net
-set bump_pitch 43.2
+# Bumps on a square grid, VDD and VSS in a checkerboard, as many as fit
+# inside the core. Each pad feeds the M9 straps of its net that it covers.
+set bump_pitch 40.0
+set bump_pad 16.0
 
 # Pins
 set side_pin_layer M4
@@ -80,14 +81,17 @@ set side_pin_length 0.3
 set side_pin_tracks 2
 set south_pin_tracks 20
 # Side ports from the bottom of the stack up, bits in order; chains 0 and 1
-# enter low and 2 and 3 high, as at the tile's west edge.
-set west_stack {scan_in[0] scan_in[1] s_axis_tdata* s_axis_tuser s_axis_tvalid s_axis_tready scan_in[2] scan_in[3]}
-set east_stack {scan_out[0] scan_out[1] m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid m_axis_tready scan_out[2] scan_out[3]}
+# enter low and 2 and 3 high, as at the tile's west edge. The chains come
+# back from the east end of the row and leave on the west edge too.
+set west_stack {scan_in[0] scan_in[1] scan_out[0] scan_out[1] s_axis_tdata* s_axis_tuser s_axis_tvalid s_axis_tready
+  scan_out[2] scan_out[3] scan_in[2] scan_in[3]}
+set east_stack {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid m_axis_tready}
 # South ports from west to east, clk in the middle
 set south_pins {rst_n clk scan_en}
 
 # Scan
-# The top's own flops join the four chains at the two ends of the row.
+# The four chains run from scan_in through the eight tiles, then through the
+# top's own flops at the east end and back through those at the west end.
 set scan_chains 4
 set scan_in_port scan_in
 set scan_out_port scan_out

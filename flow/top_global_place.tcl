@@ -123,6 +123,15 @@ foreach {pattern point} $strip_units {
 close $record
 puts "fixed $fixed cells of the control units in the strip"
 
+# Take scan_out off the last tile until the chains are stitched
+# The ports leave on the west edge, so the placer would time and buffer a
+# net across the whole row that the stitch replaces.
+foreach bterm [$block getBTerms] {
+  if {[string match "$scan_out_port\\\[*" [$bterm getName]]} {
+    $bterm disconnect
+  }
+}
+
 # Place, with scan_en left unbuffered
 # The placer's timing-driven buffering would build the scan_en tree on a
 # half-spread placement, and its buffers then pull flops of the west end

@@ -42,7 +42,7 @@ add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 
-# List the bump positions, each on the nearest M9 strap of its net
+# List the bumps' feed points on the M9 straps under each pad
 set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -51,30 +51,54 @@ foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer} {
-        dict lappend straps $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        dict lappend straps $net_name [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box xMax] - [$box xMin]) / double($dbu)}]]
       }
     }
   }
 }
-set points [dict create VDD {} VSS {}]
-set column 0
-for {set x [expr {[$core xMin] / double($dbu) + $bump_pitch / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $bump_pitch}]} {
-  set net_name [lindex {VDD VSS} [expr {$column % 2}]]
-  set nearest ""
-  foreach strap [dict get $straps $net_name] {
-    if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
-      set nearest $strap
-    }
-  }
-  for {set y [expr {[$core yMin] / double($dbu) + $bump_pitch / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-    dict lappend points $net_name [format {["%s", %.3f, %.3f]} $supply_pin_layer $nearest $y]
-  }
-  incr column
+
+# Centre the bump array on the core
+proc bump_centres {low high} {
+  set count [expr {int(($high - $low - $::bump_pad) / $::bump_pitch) + 1}]
+  set first [expr {($low + $high - ($count - 1) * $::bump_pitch) / 2}]
+  return [lmap index [lsearch -all [lrepeat $count x] x] { expr {$first + $index * $::bump_pitch} }]
 }
+set columns [bump_centres [expr {[$core xMin] / double($dbu)}] [expr {[$core xMax] / double($dbu)}]]
+set rows [bump_centres [expr {[$core yMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+
+set points [dict create VDD {} VSS {}]
+set pads [dict create VDD 0 VSS 0]
+foreach x $columns column [lsearch -all $columns *] {
+  foreach y $rows row [lsearch -all $rows *] {
+    set net_name [lindex {VDD VSS} [expr {($row + $column) % 2}]]
+    set fed 0
+    foreach strap [lsort -unique [dict get $straps $net_name]] {
+      lassign $strap centre width
+      if {abs($centre - $x) > ($bump_pad - $width) / 2} {
+        continue
+      }
+      set step [expr {($bump_pad - $width) / 4}]
+      for {set point 0} {$point <= 4} {incr point} {
+        set along [expr {$y - ($bump_pad - $width) / 2 + $point * $step}]
+        dict lappend points $net_name [format {["%s", %.3f, %.3f]} $supply_pin_layer $centre $along]
+      }
+      incr fed
+    }
+    if {$fed == 0} {
+      error "the $net_name pad at ($x, $y) covers no $supply_pin_layer strap of its net"
+    }
+    dict incr pads $net_name
+  }
+}
+
+# Write the feed points for the sign-off configuration
 set bumps [open $build/reports/bumps.toml w]
+puts $bumps "# Bump feed points of the top, written by the top's power grid stage"
+puts $bumps "\[power\]"
 dict for {net_name list} $points {
-  puts $bumps "sources.$net_name = \[[join $list {, }]\]"
-  puts "[llength $list] bumps on $net_name"
+  puts $bumps "sources.$net_name = \[\n  [join $list ",\n  "],\n\]"
+  puts "[dict get $pads $net_name] pads and [llength $list] feed points on $net_name"
 }
 close $bumps
 

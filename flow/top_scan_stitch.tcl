@@ -38,38 +38,36 @@ proc extent {flops} {
 set west_bands [scan_bands $west $scan_chains {*}[extent $west]]
 set east_bands [scan_bands $east $scan_chains {*}[extent $east]]
 
-# Write each chain's order: the west flops, the tiles' own chains, the east flops
+# Run the west bands from the row back to the west edge, where scan_out leaves
+set west_bands [lmap band $west_bands { lreverse $band }]
+
+# Write each chain's order: the tiles' own chains, the east flops, the west flops
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain part position instance stored_inverted"
 puts $chain_file "# part tiles is the tiles' own chains, west to east, which pass their input on uninverted"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  foreach part {west east} {
-    set position 0
+  puts $chain_file "$chain tiles 0 [join $tiles ,] 0"
+  set position 0
+  foreach part {east west} {
     foreach inst [lindex [set ${part}_bands] $chain] {
       puts $chain_file "$chain $part $position [$inst getName] [expr {$position % 2}]"
       incr position
-    }
-    if {$part eq "west"} {
-      puts $chain_file "$chain tiles 0 [join $tiles ,] 0"
     }
   }
 }
 close $chain_file
 
+# Feed each chain from scan_in straight into the first tile, and from the
+# last tile through the east and then the west flops to scan_out
+# The first tile's scan inputs stay on the ports, as in the RTL, so that the
+# layout and the RTL agree at the tile's pins with scan_en at 0.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  # Join scan_in through the west flops to the first tile
   set tile_in [$first_tile findITerm "$scan_in_port\[$chain\]"]
-  set old [$tile_in getNet]
-  $tile_in disconnect
-  set west_net [stitch_chain [port_net "$scan_in_port\[$chain\]"] [lindex $west_bands $chain] "scan_west_driver_$chain"]
-  $tile_in connect $west_net
-  if {$old ne "NULL"} {
-    drop_if_unread $old
+  set in_net [port_net "$scan_in_port\[$chain\]"]
+  if {[$tile_in getNet] ne $in_net} {
+    error "$scan_in_port\[$chain\] does not reach [$first_tile getName] directly"
   }
 
-  # Join the last tile through the east flops to scan_out
-  # The tile's own net is read by the first east flop before the port
-  # leaves it, so the tile never drives a net that nothing reads.
   set out_bterm [$block findBTerm "$scan_out_port\[$chain\]"]
   set tile_net [output_net $last_tile "$scan_out_port\[$chain\]"]
   set old [$out_bterm getNet]
@@ -80,12 +78,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[$tile_net getName] eq "$scan_out_port\[$chain\]"} {
     $tile_net rename "[$last_tile getName]_${scan_out_port}_$chain"
   }
-  set east_net [stitch_chain $tile_net [lindex $east_bands $chain] "scan_east_driver_$chain"]
-  $out_bterm connect $east_net
+  set flops [concat [lindex $east_bands $chain] [lindex $west_bands $chain]]
+  set chain_net [stitch_chain $tile_net $flops "scan_end_driver_$chain"]
+  $out_bterm connect $chain_net
   if {$old ne "NULL" && $old ne $tile_net} {
     drop_if_unread $old
   }
-  puts "chain $chain: [llength [lindex $west_bands $chain]] west and [llength [lindex $east_bands $chain]] east flops"
+  puts "chain $chain: 8 tiles, then [llength [lindex $east_bands $chain]] east and [llength [lindex $west_bands $chain]] west flops"
 }
 global_connect
 

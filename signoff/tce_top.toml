@@ -1,4 +1,4 @@
-include = "signoff/tce_top.limits.toml"
+include = ["signoff/tce_top.limits.toml", "signoff/tce_top.bumps.toml"]
 design = "designs/tce_top.json"
 
 [files]
@@ -86,9 +86,3 @@ input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-
-# Bump positions on M9, one VDD and one VSS column a tile pitch apart, as the
-# top's power grid script writes them
-[power]
-sources.VDD = [["M9", 34.360, 22.140], ["M9", 34.360, 65.340], ["M9", 34.360, 108.540], ["M9", 34.360, 151.740], ["M9", 120.760, 22.140], ["M9", 120.760, 65.340], ["M9", 120.760, 108.540], ["M9", 120.760, 151.740], ["M9", 207.160, 22.140], ["M9", 207.160, 65.340], ["M9", 207.160, 108.540], ["M9", 207.160, 151.740], ["M9", 293.560, 22.140], ["M9", 293.560, 65.340], ["M9", 293.560, 108.540], ["M9", 293.560, 151.740], ["M9", 379.960, 22.140], ["M9", 379.960, 65.340], ["M9", 379.960, 108.540], ["M9", 379.960, 151.740], ["M9", 466.360, 22.140], ["M9", 466.360, 65.340], ["M9", 466.360, 108.540], ["M9", 466.360, 151.740], ["M9", 552.760, 22.140], ["M9", 552.760, 65.340], ["M9", 552.760, 108.540], ["M9", 552.760, 151.740]]
-sources.VSS = [["M9", 74.960, 22.140], ["M9", 74.960, 65.340], ["M9", 74.960, 108.540], ["M9", 74.960, 151.740], ["M9", 161.360, 22.140], ["M9", 161.360, 65.340], ["M9", 161.360, 108.540], ["M9", 161.360, 151.740], ["M9", 247.760, 22.140], ["M9", 247.760, 65.340], ["M9", 247.760, 108.540], ["M9", 247.760, 151.740], ["M9", 334.160, 22.140], ["M9", 334.160, 65.340], ["M9", 334.160, 108.540], ["M9", 334.160, 151.740], ["M9", 420.560, 22.140], ["M9", 420.560, 65.340], ["M9", 420.560, 108.540], ["M9", 420.560, 151.740], ["M9", 506.960, 22.140], ["M9", 506.960, 65.340], ["M9", 506.960, 108.540], ["M9", 506.960, 151.740], ["M9", 593.360, 22.140], ["M9", 593.360, 65.340], ["M9", 593.360, 108.540], ["M9", 593.360, 151.740]]
