@@ -108,11 +108,12 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set sram_clock_pin clk
-# The SRAM asks for 50 ps of hold, about five buffers on each input. It is
-# clocked ahead of the registers instead, from the tree net nearest that
-# lead within reach, because its writes keep over 250 ps of setup slack.
-set sram_clock_lead 70
+# The SRAMs are balanced to the registers, and so to the tiles' internal
+# registers, from a tree net within reach.
+set sram_clock_lead 0
 set sram_clock_reach 150
+set sram_clock_tolerance 10
+set sram_direct_reach 40
 set tile_clock_pin clk
 set adjacent_tile_skew_max 40
 set tile_pin_balance 10

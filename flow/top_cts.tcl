@@ -35,7 +35,10 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $
 # The buffer sits at the driver of the tree net that it taps, or half way
 # to the SRAM, so the tree sees one small pin and the buffer drives most of
 # the wire. Each tree net within reach is tried in turn, at both places, and
-# timed on estimated wires.
+# timed on estimated wires, as is the SRAM's pin straight on a net whose
+# driver is near. Of the taps that land within the tolerance, the nearest
+# wins, because routing moved the arrival of a far tap by up to
+# 90 ps from its estimate, and that of a near one by under 10 ps.
 estimate_parasitics -placement
 set scene [[lindex [get_scenes] 0] name]
 set sum 0.0
@@ -69,7 +72,7 @@ foreach inst $srams {
   [$buffer findITerm Y] connect $out_net
   $pin connect $out_net
   set buffer_in [$buffer findITerm A]
-  set best ""
+  set taps {}
   foreach net $tree_nets {
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     if {abs($driver_x - $x) + abs($driver_y - $y) > $sram_clock_reach * $dbu} {
@@ -84,20 +87,49 @@ foreach inst $srams {
       estimate_parasitics -placement
       lassign [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] $scene] early late
       set miss [expr {abs(($early + $late) / 2 - $target)}]
-      if {$best eq "" || $miss < [lindex $best 1]} {
-        set best [list $net $miss [expr {($early + $late) / 2}] $buffer_x $buffer_y]
-      }
+      set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      lappend taps [list $net $miss [expr {($early + $late) / 2}] $buffer_x $buffer_y $reach]
     }
     $buffer_in disconnect
+
+    # Try the SRAM straight on a near net too, like a register of its own
+    set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    if {$reach <= $sram_direct_reach} {
+      $pin disconnect
+      $pin connect $net
+      estimate_parasitics -placement
+      lassign [rise_arrival [get_pins [$inst getName]/$sram_clock_pin] $scene] early late
+      lappend taps [list $net [expr {abs(($early + $late) / 2 - $target)}] [expr {($early + $late) / 2}] direct direct $reach]
+      $pin disconnect
+      $pin connect $out_net
+    }
   }
-  if {$best eq ""} {
+  if {![llength $taps]} {
     error "no clock net within $sram_clock_reach um of [$inst getName]"
   }
-  lassign $best net miss arrival buffer_x buffer_y
+  foreach tap [lrange [lsort -real -index 1 $taps] 0 2] {
+    lassign $tap net miss arrival buffer_x buffer_y reach
+    puts [format "  candidate %s %s, %.0f um, %.1f ps" [$net getName] [expr {$buffer_x eq "direct" ? "direct" : "buffered"}] $reach $arrival]
+  }
+  set close [lmap tap $taps { if {[lindex $tap 1] <= $sram_clock_tolerance} { set tap } else { continue } }]
+  if {[llength $close]} {
+    set best [lindex [lsort -real -index 5 $close] 0]
+  } else {
+    set best [lindex [lsort -real -index 1 $taps] 0]
+  }
+  lassign $best net miss arrival buffer_x buffer_y reach
+  if {$buffer_x eq "direct"} {
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    $pin connect $net
+    puts [format "%s on %s, %.0f um away, clock at %.1f ps" [$inst getName] [$net getName] $reach $arrival]
+    continue
+  }
   $buffer setLocation $buffer_x $buffer_y
   $buffer_in connect $net
   lappend tree_nets $out_net
-  puts [format "%s from %s through %s, clock at %.1f ps" [$inst getName] [$net getName] [$buffer getName] $arrival]
+  puts [format "%s from %s through %s, %.0f um away, clock at %.1f ps" [$inst getName] [$net getName] [$buffer getName] $reach $arrival]
 }
 
 # Delay the tile pins that the tree clocks well ahead of the other tiles
