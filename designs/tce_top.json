@@ -67,7 +67,8 @@
       "+test=reset_traffic +seed=1",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=patterns +seed=1"
+      "+test=patterns +seed=1",
+      "+test=reset_timing +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,7 @@ BENCH_PERIOD_NS ?= 1
 
 # List runs as TEST:SEED, which become +test=TEST +seed=SEED
 BENCH_TOP_RUNS := workload:1 config:1 hold_valid:1 narrow_stall:1 alternate:1 random:1 random:2 \
-                  reset_traffic:1 reset_min:1 reset_min:2 patterns:1
+                  reset_traffic:1 reset_min:1 reset_min:2 patterns:1 reset_timing:1
 BENCH_TILE_RUNS := spaced:1 gaps:1 gaps:2 reset:1 reset:2
 
 # Design sources with the project's own SRAM and clock-gate models

@@ -15,6 +15,7 @@ module tce_top_tb;
   localparam integer START_STALL = 2;
   localparam integer TRIGGER_BEATS = 4;
   localparam integer RESET_IN_STALL = 8;
+  localparam integer TIMED = 16;
 
   // Input quiet time that ends a stall, longer than any gap between narrow strips
   localparam integer QUIET_CYCLES = 1500;
@@ -94,6 +95,7 @@ module tce_top_tb;
   integer last_beat_cycle;
   integer last_activity_cycle;
   integer block_cycle [0:MAX_BLOCKS-1];
+  integer block_edge [0:MAX_BLOCKS-1];
   integer run_blocks;
 
   // Handshake modes
@@ -267,6 +269,7 @@ module tce_top_tb;
                                sample_m_word[127:0], sample_m_word[143:128],
                                sample_m_word[152], sample_m_word[151:144]));
       end else begin
+        block_edge[block_pointer] = high_edges;
         if (sample_m_word === block_mem[block_pointer][152:0]) begin
           passed = passed + 1;
         end else begin
@@ -418,6 +421,42 @@ module tce_top_tb;
     check(rate <= limit, $sformatf("block rate %.2f cycles, limit %.1f", rate, limit));
   endtask
 
+  // Compare the output edges of each timed segment with those of the first, counted from the rise of rst_n
+  // The engine must behave after any reset exactly as after power-up, so equal input gives equal timing.
+  task automatic compare_timing();
+    integer reference;
+    integer first;
+    integer count;
+    integer mismatch;
+
+    reference = -1;
+    for (int segment = 0; segment < segment_count; segment++) begin
+      if ((segment_field(segment, 4) & TIMED) == 0) begin
+        continue;
+      end
+      if (reference < 0) begin
+        reference = segment;
+        continue;
+      end
+      first = segment_field(segment, 2);
+      count = segment_field(segment, 3);
+      mismatch = count == segment_field(reference, 3) ? -1 : 0;
+      for (int k = count - 1; k >= 0 && count == segment_field(reference, 3); k--) begin
+        if (block_edge[first + k] != block_edge[segment_field(reference, 2) + k]) begin
+          mismatch = k;
+        end
+      end
+      if (mismatch >= 0) begin
+        $display("cycle %0d: segment %0d block %0d left at edge %0d after rst_n rose, segment %0d's at edge %0d",
+                 cycle, segment, mismatch, block_edge[first + mismatch], reference,
+                 block_edge[segment_field(reference, 2) + mismatch]);
+      end
+      check(count > 0 && mismatch < 0,
+            $sformatf("segment %0d: %0d blocks leave at the same edges after rst_n rises as in segment %0d",
+                      segment, count, reference));
+    end
+  endtask
+
   task automatic set_modes();
     valid_percent = 100;
     ready_percent = 100;
@@ -493,6 +532,9 @@ module tce_top_tb;
     block_limit = 0;
     blocks_checked = 0;
     run_blocks = 0;
+    for (int k = 0; k < MAX_BLOCKS; k++) begin
+      block_edge[k] = -1;
+    end
     segment_beat_start = 0;
     segment_block_start = 0;
     last_beat_cycle = 0;
@@ -605,6 +647,7 @@ module tce_top_tb;
     end else if (test_name == "alternate") begin
       measure_rate(1'b0);
     end
+    compare_timing();
     finish_run();
   end
 

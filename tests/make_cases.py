@@ -19,6 +19,7 @@ END_RESET = 1
 START_STALL = 2
 TRIGGER_BEATS = 4
 RESET_IN_STALL = 8
+TIMED = 16
 
 
 # Beat packing
@@ -114,6 +115,63 @@ def refit_clamp_blocks():
 
 def narrow_blocks():
     return pbit_margin_blocks() + refit_clamp_blocks()
+
+
+# Ties on the axis
+
+def paired_block(rng):
+    """Eight red and green levels, each on two texels whose blues lie either side of a middle."""
+    # Blue then has no covariance with red or green, so the axis has no blue component and
+    # the two texels of every pair project to the same value.
+    reds = sorted(rng.sample(range(256), 8))
+    green_sum = rng.randrange(255, 400)
+    middle = rng.randrange(40, 216)
+    spread = rng.randrange(1, 40)
+    texels = []
+    for red in reds:
+        green = max(0, min(255, green_sum - red))
+        texels.append([red, green, middle + spread, 255])
+        texels.append([red, green, middle - spread, 255])
+    rng.shuffle(texels)
+    return texels
+
+
+def tie_decides(texels, end):
+    """True when the lowest-texel rule at one end of the BC1 start decides the block."""
+    sums, cov = model.block_stats(texels)
+    axis = model.principal_axis(cov)
+    rgb, _ = model.projections(texels, axis)
+    first, _ = model.best_two_shapes(model.shape_scores(texels, sums))
+    mask = model.SHAPE_MASKS[first]
+    target = max(rgb) if end == "high" else min(rgb)
+    tied = [i for i in range(16) if rgb[i] == target]
+    lowest = tied[0]
+    others = [i for i in tied if (mask >> i) & 1 != (mask >> lowest) & 1]
+    if not others:
+        return False
+
+    # Encode again from the other subset's texel and look for any change
+    low, high = model.extremes(rgb, range(16))
+    if end == "high":
+        high = others[0]
+    else:
+        low = others[0]
+    start = [[texels[low][:3], texels[high][:3]]]
+    result = model.fit_candidate(model.KIND_BC1, texels, [list(range(16))], start)
+    return model.pack_bc1(result) != model.encode_block(texels, model.FORMAT_BC1)
+
+
+def axis_tie_blocks():
+    """BC1 blocks with equal projections in both subsets of the first shape, high end first."""
+    rng = random.Random(31)
+    found = {"high": [], "low": []}
+    while len(found["high"]) < 4 or len(found["low"]) < 4:
+        texels = paired_block(rng)
+        for end in ("high", "low"):
+            if len(found[end]) < 4 and tie_decides(texels, end):
+                found[end].append(texels)
+                break
+    return found["high"] + found["low"]
 
 
 def blocks_for(rng, count, patterns=False):
@@ -339,6 +397,24 @@ def run_reset_min(rng):
     return segments
 
 
+def run_reset_timing(rng):
+    """The same strip after power-up and after resets that cut full-rate traffic."""
+    packet_beat = packet(0, 16, 0x5A)
+    probe_blocks = blocks_for(rng, 16)
+    segments = [Segment(flags=TIMED)]
+    segments[0].beats = [packet_beat] + strip_beats(probe_blocks)
+
+    # Cut the traffic after six blocks of a round are out. With the whole segment waiting at
+    # the input, every tile has then just started its next block.
+    for trigger, length in ((22, 5), (38, 4), (54, 9)):
+        busy = Segment(flags=END_RESET, trigger=trigger, length=length)
+        plain_strips(rng, busy, [40, 24, 9], tag=0x60 + trigger)
+        again = Segment(flags=TIMED)
+        again.beats = [packet_beat] + strip_beats(probe_blocks)
+        segments.extend([busy, again])
+    return segments
+
+
 def run_patterns(rng):
     segment = Segment()
     ties = model.tie_blocks() + extra_patterns()
@@ -354,6 +430,11 @@ def run_patterns(rng):
     narrow = [texels for texels in narrow_blocks() for _ in range(8)]
     segment.beats.append(packet(1, len(narrow), 0x90))
     segment.beats.extend(strip_beats(narrow))
+
+    # Do the same for the axis ties, which matter only in BC1
+    ties = [texels for texels in axis_tie_blocks() for _ in range(8)]
+    segment.beats.append(packet(0, len(ties), 0x91))
+    segment.beats.extend(strip_beats(ties))
     return [segment]
 
 
@@ -367,7 +448,12 @@ ENGINE_RUNS = {
     "reset_traffic": run_reset_traffic,
     "reset_min": run_reset_min,
     "patterns": run_patterns,
+    "reset_timing": run_reset_timing,
 }
+
+# Each run draws from a seed given by its place here, so new runs go at the end
+RUN_ORDER = ["workload", "config", "hold_valid", "narrow_stall", "alternate", "random",
+             "reset_traffic", "reset_min", "patterns", "tile", "reset_timing"]
 
 
 # Tile cases
@@ -406,6 +492,7 @@ def write_tile(rng):
         generator = TILE_GENERATORS[len(blocks) % len(TILE_GENERATORS)]
         blocks.append((rng.randrange(2), generator(rng)))
     blocks.extend((1, texels) for texels in narrow_blocks())
+    blocks.extend((0, texels) for texels in axis_tie_blocks())
 
     row_lines = []
     result_lines = []
@@ -425,8 +512,8 @@ def main(argv=None):
     parser.add_argument("runs", nargs="*", help="runs to write (default: all, and the tile)")
     args = parser.parse_args(argv)
 
-    names = args.runs or list(ENGINE_RUNS) + ["tile"]
-    for number, name in enumerate(list(ENGINE_RUNS) + ["tile"]):
+    names = args.runs or RUN_ORDER
+    for number, name in enumerate(RUN_ORDER):
         if name not in names:
             continue
         rng = random.Random(1000 + number)
