@@ -25,6 +25,9 @@ synth_cmd = $(GATESYN) --run-record $(BUILD_DIR)/synth.run.json tools/synth.tcl 
 layout_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(call stage_script,$(1)) > $(BUILD_DIR)/logs/$(or $(2),$(1)).log 2>&1 \
   || { tail -20 $(BUILD_DIR)/logs/$(or $(2),$(1)).log; exit 1; }
 
+# One timing session on a script: $(call timing_cmd,SCRIPT)
+timing_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(1)
+
 # Equivalence of the stitched layout and the RTL, with scan held off
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with the inputs one level down.
