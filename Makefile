@@ -172,6 +172,17 @@ $(VIEW_FILES) &: $(VIEWS_DIR)/views.key | $(output_$(VIEW_SOURCE)) $(VIEW_SDC)
 	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=TT $(call layout_cmd,views,views_tt)
 	@ls $(VIEW_FILES)
 
+# Hand-off of a routed level: views, netlist, parasitics and layout
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+export HANDOFF_DIR
+.PHONY: handoff
+handoff: $(output_final) $(VIEW_FILES)
+	@echo "== hand-off $(LEVEL)"
+	@$(call layout_cmd,handoff)
+	@cp $(VIEW_FILES) $(HANDOFF_DIR)/
+	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	@ls $(HANDOFF_DIR)
+
 # The tile's views for the top, brought up to date from TILE_VIEW_SOURCE
 # The top's later stages need the routed tile's views. Give
 # TILE_VIEW_SOURCE=detail_place to place the top before the tile is routed.
@@ -217,6 +228,13 @@ check: $(output_detail_place)
 	@$(call layout_cmd,check_placed)
 	@grep -E "^(pass|FAIL|  |all)" $(BUILD_DIR)/logs/check_placed.log
 
+# Routed checks of a level, the top's across the hierarchy too
+BLOCK_CELL_RECORDS := $(if $(filter tce_top,$(LEVEL)),tce_tile build/tce_tile/reports/routed_cells.txt)
+.PHONY: check-routed
+check-routed: $(output_final)
+	@BLOCK_CELL_RECORDS='$(BLOCK_CELL_RECORDS)' $(call layout_cmd,check_routed)
+	@grep -E "^(pass|FAIL|  |all)" $(BUILD_DIR)/logs/check_routed.log
+
 # Testbench runs
 -include tb/bench.mk tools/bench.mk tools/xcheck.mk tools/scan.mk
 
@@ -233,23 +251,9 @@ pin-alignment: $(BUILD_DIR)/$(ALIGN_STAGE).odb
 	  grep -E "^(FAIL|found|u_tile|pin alignment|[0-9]+ nets)" $(BUILD_DIR)/logs/pin_alignment.log | head -n 40; \
 	  exit $$status
 
-# Flat timing of the top with every tile's netlist and parasitics, from the
-# sign-off runs of both levels, one mode and corner a session
-FLAT_TILE_SIGNOFF ?= build/signoff/tile_full
-FLAT_TOP_SIGNOFF ?= build/signoff/top_full
-FLAT_RUNS := func:SS func:FF shift:SS shift:FF
-.PHONY: flat-timing
-flat-timing:
-	@mkdir -p build/flat
-	@status=0; for run in $(FLAT_RUNS); do \
-	  mode=$${run%%:*}; corner=$${run#*:}; \
-	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF) FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
-	    SDC_FILE=constraints/tce_top.sdc sta -no_init -no_splash -exit -threads $(NUM_THREADS) flow/flat_timing.tcl \
-	    > build/flat/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep "^flat " build/flat/$$mode.$$corner.log || { echo "FAIL flat $$mode $$corner: no result"; status=1; }; \
-	done; exit $$status
+include flow/flat_timing.mk
 
-.PHONY: unit ci
+.PHONY: unit ci signoff
 unit:
 	@mkdir -p build/unit
 	@passed=0; failed=0; \
@@ -265,3 +269,7 @@ unit:
 # Everything that CI runs, with a closing count of the steps
 ci:
 	scripts/ci.sh
+
+# Both levels from synthesis to GDS, their sign-off and the project's own checks
+signoff:
+	scripts/signoff.sh

@@ -12,25 +12,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set failures 0
-
-proc check {name faults} {
-  if {[llength $faults]} {
-    puts "FAIL $name"
-    foreach fault [lrange $faults 0 9] {
-      puts "  $fault"
-    }
-    if {[llength $faults] > 10} {
-      puts "  and [expr {[llength $faults] - 10}] more"
-    }
-    incr ::failures
-  } else {
-    puts "pass $name"
-  }
-}
-proc um {value} {
-  return [format %.3f [expr {$value / double($::dbu)}]]
-}
+source flow/checks.tcl
 
 # Utilisation at the floorplan and after placement
 set record [open $build/reports/floorplan.txt]

@@ -10,6 +10,7 @@ set die_step_y 2.16
 set place_density 0.60
 set place_overflow 0.02
 set placed_repair 1
+set slvt_share_max 0.35
 
 # Tile row
 set tile_master tce_tile
