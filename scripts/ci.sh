@@ -7,45 +7,13 @@ cd "$(dirname "$0")/.."
 threads=${NUM_THREADS:-4}
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-
-# Run one named step and keep its log
-step() {
-  local name=$1
-  shift
-  local start
-  start=$(date +%s)
-  echo "== $name"
-  if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass $name ($(($(date +%s) - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($(($(date +%s) - start)) s)"
-    tail -n 40 "$log_dir/$name.log"
-  fi
-}
-
-# Judge a step that ran in the background
-collect() {
-  local name=$1
-  local pid=$2
-  if wait "$pid"; then
-    passed=$((passed + 1))
-    echo "pass $name"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name"
-  fi
-  tail -n 25 "$log_dir/$name.log"
-}
+source scripts/steps.sh
 
 # Start the sign-off function checks of both levels in the background
-signoff run signoff/tce_tile.toml --only lock,design,bench,mutants -j "$threads" \
+signoff run signoff/tce_tile.toml --only lock,design,bench,coverage,mutants -j "$threads" \
   --out build/signoff/ci_tile > "$log_dir/signoff_tile.log" 2>&1 &
 tile_checks=$!
-signoff run signoff/tce_top.toml --only lock,design,bench,mutants -j "$threads" \
+signoff run signoff/tce_top.toml --only lock,design,bench,coverage,mutants -j "$threads" \
   --out build/signoff/ci_top > "$log_dir/signoff_top.log" 2>&1 &
 top_checks=$!
 

@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Sign-off of both levels from a clean build
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-4}
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+source scripts/steps.sh
+
+# Build the tile to GDS, write its views and sign it off
+step tile_route make --no-print-directory route LEVEL=tce_tile NUM_THREADS="$threads"
+step tile_routed_checks make --no-print-directory check-routed LEVEL=tce_tile NUM_THREADS="$threads"
+step tile_handoff make --no-print-directory handoff LEVEL=tce_tile VIEW_SOURCE=final NUM_THREADS="$threads"
+step tile_signoff signoff run signoff/tce_tile.toml -j "$threads" --out build/signoff/tile_full
+
+# Build the top on the routed tile and sign it off
+# The sign-off configuration carries the bump feed points that the top's
+# power grid stage writes, so both must agree.
+step top_route make --no-print-directory route LEVEL=tce_top NUM_THREADS="$threads"
+step top_routed_checks make --no-print-directory check-routed LEVEL=tce_top NUM_THREADS="$threads"
+step top_bumps cmp build/tce_top/reports/bumps.toml signoff/tce_top.bumps.toml
+step top_signoff signoff run signoff/tce_top.toml -j "$threads" --out build/signoff/top_full
+
+# Run the project's own checks on the routed levels
+step flat_timing make --no-print-directory flat-timing NUM_THREADS="$threads"
+step pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top ALIGN_STAGE=final
+step tile_scan_shift make --no-print-directory scan-shift LEVEL=tce_tile NUM_THREADS="$threads"
+step top_scan_shift make --no-print-directory scan-shift LEVEL=tce_top
+step reset_xcheck make --no-print-directory reset-xcheck
+
+# Print both verdicts and the count of steps
+# Only a pass of both levels is signed off; an open verdict still fails here.
+verdicts=$(grep -h "^SIGNOFF" "$log_dir/tile_signoff.log" "$log_dir/top_signoff.log")
+echo "$verdicts"
+if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 2 ]; then
+  echo "FAIL not every level signs off"
+  failed=$((failed + 1))
+fi
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
