@@ -143,10 +143,14 @@ $(BUILD_DIR)/detail_place.png: $(output_detail_place)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/detail_place.def IMAGE_FILE=$@ \
 	  openroad -exit -no_splash flow/image.tcl > $(BUILD_DIR)/logs/image.log 2>&1
 
-# Small picture of the placed level for the run records
+# Small picture of the placed or, with RECORD_STAGE=final, the routed level
+# for the run records
 RECORD_PICTURE_RESOLUTION ?= 0.25
-record-picture: $(output_detail_place)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/detail_place.def IMAGE_FILE=runs/$(LEVEL)_placed.png \
+RECORD_STAGE ?= detail_place
+record_picture_name = $(if $(filter final,$(RECORD_STAGE)),routed,placed)
+record-picture: $(output_$(RECORD_STAGE))
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/$(RECORD_STAGE).def IMAGE_FILE=runs/$(LEVEL)_$(record_picture_name).png \
+	  $(if $(filter final,$(RECORD_STAGE)),IMAGE_HIDE_SUPPLY=1) \
 	  IMAGE_RESOLUTION=$(RECORD_PICTURE_RESOLUTION) openroad -exit -no_splash flow/image.tcl > $(BUILD_DIR)/logs/record_picture.log 2>&1
 
 # Abstract and timing views of the level, one corner a session, typical too

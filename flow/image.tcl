@@ -10,4 +10,10 @@ set resolution 0.05
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE_FILE)
+# Leave the supply nets out of a routed picture, whose upper straps would
+# cover everything else
+set options {}
+if {[info exists ::env(IMAGE_HIDE_SUPPLY)]} {
+  set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)
