@@ -89,3 +89,23 @@ overflow or DRC count.
      - 0
      - 2,162 um2 of the top's own cells
      - *Top clock tree and routing*, *First sign-off of the routed top*
+   * - top-5
+     - ``90c7c40``, chains after the tiles, bump checkerboard
+     - final layout and GDS
+     - +16.3 (flow)
+     - 0
+     - +0.6 (flow) at FF
+     - none
+     - 0
+     - 2,153 um2 of the top's own cells
+     - *Top clock tree and routing*, section *Second pass*
+   * - top-6
+     - ``90c7c40``, SRAMs balanced to the registers
+     - final layout and GDS
+     - +33.3 (flow), +69.8 (sign-off)
+     - 0
+     - +0.6 (flow), +7.8 (sign-off) at FF
+     - none
+     - 0
+     - 2,211 um2 of the top's own cells
+     - *Top clock tree and routing*, *Sign-off of the routed top*

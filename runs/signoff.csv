@@ -7,8 +7,22 @@ tce_tile,excepted_endpoints,0
 tce_tile,exceptions,1
 tce_tile,hold_slack_ns,0.007821
 tce_tile,period_ns,1
-tce_tile,power_mw,8.39401
+tce_tile,power_mw,8.40242
 tce_tile,setup_slack_ns,0.006824
 tce_tile,synth_cells,38733
 tce_tile,timed_endpoints,26038
 tce_tile,wire_length_um,205715
+tce_top,bench_cycles_per_block,32
+tce_top,cell_area_um2,2210.97
+tce_top,core_area_um2,110862
+tce_top,die_area_um2,112309
+tce_top,excepted_endpoints,4
+tce_top,exceptions,3
+tce_top,hold_slack_ns,0.007766
+tce_top,max_delays_ns,1
+tce_top,period_ns,1
+tce_top,power_mw,127.176
+tce_top,setup_slack_ns,0.0698
+tce_top,synth_cells,9407
+tce_top,timed_endpoints,19060
+tce_top,wire_length_um,183773

@@ -46,3 +46,8 @@ does not judge; ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to
 pins without extracting devices; the IR drop assumes ideal supplies at the tile's 33 M5 pin
 shapes of each rail, so the top's grid adds its own drop; power comes from a run without
 cell delays and leaves out glitches.
+
+A second whole run on the same layout, with the bench and case files of commit
+``67781f2`` (416 tile blocks, ``signoff run signoff/tce_tile.toml -j 4 --record``, 22 min
+0 s), again gave ``SIGNOFF PASS tce_tile: 26 passed`` with the same slack. It recorded the
+tile's power on the new workload, 8.402 mW against 8.394 mW.

@@ -225,3 +225,65 @@ estimates, and the kit has no SRAM layout, so the SRAMs are empty cells in
 ``final.gds``. Sign-off's hold slack of +7.3 ps at FF leaves little for
 flat timing, which read the tile 4 to 6 ps worse than its own run. The skew across the
 hierarchy is an estimate from the tile's model, not a flat reading.
+
+Second pass: chain order, bumps and SRAM clocks
+-----------------------------------------------
+
+The first sign-off of run top-4 failed on IR drop and on the equivalence of the first
+tile's scan inputs, and its SRAMs were clocked well ahead of the registers. Runs top-5
+and top-6 changed the following, each with ``make route LEVEL=tce_top NUM_THREADS=4``
+on the same tile views (about 2 minutes a run).
+
+* Scan chains run from ``scan_in`` straight into ``u_tile0``, through the eight tiles,
+  then through the top's east and west flops, and leave on the west edge. A first try
+  left ``scan_out`` on the last tile during global placement: the placer then timed and
+  buffered a net across the whole row (-4.2 ns estimated) and pulled feeder flops
+  under the row, which cost -101.5 ps of setup after the tree. The stage now holds the
+  ports off the tile until the stitch.
+* The M8 and M9 straps moved from a 21.6 um to a 10.8 um pitch, and the bumps from
+  alternate VDD and VSS columns to a 40 um checkerboard of 16 um pads over the whole
+  core (40 pads a net, 275 and 260 feed points).
+* The routed repair padded 903 hold buffers onto a layout where four ends missed hold
+  by under 3 ps. It now pads only ends that miss, which put in four.
+* The SRAMs aim at the registers' mean clock arrival instead of 70 ps ahead of it, and
+  the nearest tap within 10 ps on estimated wires is taken.
+
+.. list-table:: Routed top, flow figures at SS (setup) and FF (hold) in ``func``
+   :header-rows: 1
+
+   * - Figure
+     - top-4
+     - top-5
+     - top-6
+   * - Setup WNS (ps)
+     - +32.3
+     - +16.3
+     - +33.3
+   * - Hold WNS at FF (ps)
+     - +0.9
+     - +0.6
+     - +0.6
+   * - Hold buffers, share of the top's own cell area
+     - 1,179, 4.48%
+     - 1,262, 4.90%
+     - 1,346, 5.20%
+   * - SRAM clock against the registers' mean at SS (ps)
+     - not recorded
+     - -44 to -108
+     - -39 to +8
+   * - Latency across the hierarchy at SS, early to late (ps)
+     - 190.4 to 277.0 (placement)
+     - 303.1 to 475.9
+     - 365.7 to 475.2
+   * - Signal wire (um)
+     - 174,714
+     - 183,922
+     - 183,928
+
+In top-6, ``u_in_ram0``, ``u_in_ram1`` and both output SRAMs are clocked within 8 ps of the
+registers' mean at SS. ``u_in_ram2`` and ``u_in_ram3`` are 38.8 and 21.5 ps early, because no
+tree net has a driver within 87 um of their clock pins, and routing made those far taps
+faster than estimated. The latency spread of 109.4 ps in the table counts the derates as
+well (early minimum to late maximum). The mid arrivals of every sink of the top lie
+between 388.9 and 436.1 ps at SS, and the tiles' registers by their model between 422.6
+and 435.1 ps (mean 429.1 ps).
