@@ -324,7 +324,20 @@ its east edge, at the same height, so the top joins them through all eight tiles
 chains from the engine's ``scan_in`` to its ``scan_out``. The top's own flops follow the
 last tile: each chain passes the flops at the east end and then those at the west end, and
 leaves on the west edge, where ``scan_out`` sits beside ``scan_in``. The first tile's scan
-inputs are thus driven by the engine's ports, as in the RTL. Flops are replaced by scan flops after the floorplan and
-stitched in order of location after a first global placement. The library's scan flop has
-only an inverted output, so the chains invert, and the scan shift simulation allows for
-that.
+inputs are thus driven by the engine's ports, as in the RTL. Flops are replaced by scan
+flops after the floorplan and stitched in order of location after a first global
+placement. The library's scan flop has only an inverted output, so the chains invert, and
+the scan shift simulation allows for that.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``67781f2``. The specification (this plan and *SUTTON-TCE
+interface*), the reference model, the RTL, the testbenches and their case files, the
+tile's pin order and the outlines of both levels are frozen together with it. Both levels
+were routed and signed off in full from that RTL: the tile passes, and the top passed
+every check but a stale pending row of the record check. Line and branch coverage is
+100% at both levels, and the coverage check runs in CI.
+
+A later RTL change needs a reason from a report, a review or a failing test, and is
+listed here with that reason. None has been made.
