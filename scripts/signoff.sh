@@ -20,6 +20,7 @@ step tile_signoff signoff run signoff/tce_tile.toml -j "$threads" --out build/si
 # power grid stage writes, so both must agree.
 step top_route make --no-print-directory route LEVEL=tce_top NUM_THREADS="$threads"
 step top_routed_checks make --no-print-directory check-routed LEVEL=tce_top NUM_THREADS="$threads"
+step top_handoff make --no-print-directory handoff LEVEL=tce_top VIEW_SOURCE=final NUM_THREADS="$threads"
 step top_bumps cmp build/tce_top/reports/bumps.toml signoff/tce_top.bumps.toml
 step top_signoff signoff run signoff/tce_top.toml -j "$threads" --out build/signoff/top_full
 
