@@ -193,8 +193,8 @@ handoff: $(output_final) $(VIEW_FILES)
 TILE_VIEW_SOURCE ?= final
 # The tile's make runs without the top's exported settings, which would
 # otherwise stand in for its own.
-LEVEL_VARIABLES := BUILD_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT \
-  SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY
+LEVEL_VARIABLES := BUILD_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE HANDOFF_DIR MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
+  MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY
 ifneq ($(LEVEL),tce_tile)
 .PHONY: tile-views
 tile-views:
@@ -271,9 +271,12 @@ unit:
 	test $$failed -eq 0
 
 # Everything that CI runs, with a closing count of the steps
+# Both scripts run make for each level in turn, so they start without this
+# make's level settings, which would otherwise stand in for the other level's.
+LEVEL_FREE := env $(foreach variable,LEVEL TOP $(LEVEL_VARIABLES),-u $(variable))
 ci:
-	scripts/ci.sh
+	$(LEVEL_FREE) scripts/ci.sh
 
 # Both levels from synthesis to GDS, their sign-off and the project's own checks
 signoff:
-	scripts/signoff.sh
+	$(LEVEL_FREE) scripts/signoff.sh
