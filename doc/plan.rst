@@ -335,8 +335,7 @@ RTL freeze
 The RTL is frozen at commit ``67781f2``. The specification (this plan and *SUTTON-TCE
 interface*), the reference model, the RTL, the testbenches and their case files, the
 tile's pin order and the outlines of both levels are frozen together with it. Both levels
-were routed and signed off in full from that RTL: the tile passes, and the top passed
-every check but a stale pending row of the record check. Line and branch coverage is
+were routed and signed off in full from that RTL, and both pass. Line and branch coverage is
 100% at both levels, and the coverage check runs in CI.
 
 A later RTL change needs a reason from a report, a review or a failing test, and is

@@ -121,3 +121,31 @@ matched ``u_tile*``, 128 tie cells and a buffer among them, and printed about 30
 annotation warnings. The tiles are now picked by their module, and a run fails if any net
 is left without parasitics. With one net removed from the tile's parasitics it failed with
 ``flat func SS FAIL: tile nets without parasitics in u_tile0: 1 (u_tile0/_08464_)``.
+
+Clean rebuild with make signoff
+-------------------------------
+
+``make signoff NUM_THREADS=4`` ran on a fresh clone of commit ``4c88309`` with an empty
+``HOME`` and an empty build folder, next to the locked limits, so the lock check ran too.
+It rebuilt both levels from synthesis and took 95 min 24 s, of which the top's sign-off
+took 62 min and the tile's 24 min. Both final DEFs came out byte for byte the same as
+those of runs tile-3 and top-6, and every step passed:
+
+::
+
+   pass tile_route (272 s)          pass top_signoff (3741 s)
+   pass tile_routed_checks (1 s)    pass flat_timing (59 s)
+   pass tile_handoff (24 s)         pass pin_alignment (7 s)
+   pass tile_signoff (1466 s)       pass tile_scan_shift (3 s)
+   pass top_route (127 s)           pass top_scan_shift (7 s)
+   pass top_routed_checks (3 s)     pass reset_xcheck (0 s)
+   pass top_handoff (15 s)
+   pass top_bumps (0 s)
+   SIGNOFF PASS tce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+   levels, goals, faults
+   SIGNOFF PASS tce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   14 passed, 0 failed
+
+The top's record check compared 16 figures with ``runs/signoff.csv`` and found each within
+its bar (power 127.24 mW against 127.18 mW recorded, because the tile's own power on the
+new workload went up by 0.008 mW). The other figures equal those of the second run above.
