@@ -24,7 +24,7 @@ proc tool_hook {point} {
 proc tool_options {command} {
   switch $command {
     repair_design {
-      # Buffer scan_en too, which case analysis holds in every flow mode
+      # Buffer scan_en too, which case analysis holds in func
       return {-case_ports}
     }
     default {

@@ -1,21 +1,7 @@
 # Scan shift simulation of a level in the Poppy simulator
 
 SCAN_CELL_MODELS ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
-
-ifeq ($(LEVEL),tce_top)
-
-# The top runs on the routed netlists and chain files of both levels, taken
-# as they are. No stage rule is called, so a layout run of the top can go on
-# beside it. Point these at copies to keep a run apart from such a rebuild.
-SCAN_TOP_NETLIST ?= build/tce_top/final.v
-SCAN_TILE_NETLIST ?= build/tce_tile/final.v
-SCAN_TOP_CHAINS ?= build/tce_top/scan_chains.txt
-SCAN_TILE_CHAINS ?= build/tce_tile/scan_chains.txt
 SCAN_DIR ?= $(BUILD_DIR)/scan
-SCAN_MODELS ?= tests/models/fakeram_256x128.v
-SCAN_EXTRA_CYCLES ?= 2000
-SCAN_SEED ?= 1
-SCAN_INPUTS := $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS)
 
 # Chain trace through a netlist, from each scan_out bit back to its scan_in
 # It prints "chain CHAIN FLOPS INVERTED TILES" a chain, and "CHAIN FLOP
@@ -193,6 +179,41 @@ END {
 }
 endef
 
+# Tile chain lengths from the chain file, held against the trace
+# Every traced flop must be in its chain at its own inversion, and every
+# chain must pass its input on uninverted, as the testbench expects.
+define scan_tile_lengths
+function stray(chain, flop, problem) {
+  if (++strays <= 10) print "chain " chain ": " flop " " problem > "/dev/stderr"
+  status = 1
+}
+
+/^#/ { next }
+FILENAME ~ /tile_chains.txt$$/ { count[$$1]++; known[$$1 " " $$3] = $$4; next }
+FILENAME ~ /tile_trace.txt$$/ { traced[$$2] = $$3; inverted[$$2] = $$4; next }
+FILENAME ~ /tile_flops.txt$$/ {
+  if (!(($$1 " " $$2) in known)) {
+    stray($$1, $$2, "is not in the chain file")
+  } else if (known[$$1 " " $$2] != $$3) {
+    stray($$1, $$2, "stores its bit inverted " $$3 ", not " known[$$1 " " $$2])
+  }
+  next
+}
+END {
+  if (strays > 0) print strays " traced flops differ from the chain file" > "/dev/stderr"
+  for (chain = 0; chain < chains; chain++) {
+    printf "chain %d: %d flops in the chain file; traced %d flops, inverted %d\n", chain, count[chain], traced[chain], inverted[chain] > "/dev/stderr"
+    if (count[chain] == 0 || traced[chain] != count[chain] || inverted[chain] != 0) {
+      print "chain " chain ": the netlist and chain file disagree" > "/dev/stderr"
+      status = 1
+    }
+    plusargs = plusargs sprintf("+chain%d=%d ", chain, count[chain])
+  }
+  if (status == 0) print plusargs
+  exit status
+}
+endef
+
 # Write the awk programs
 # The folder comes first, because make expands a recipe before it runs it.
 $(SCAN_DIR):
@@ -201,6 +222,22 @@ $(SCAN_DIR)/trace.awk: tools/scan.mk | $(SCAN_DIR)
 	$(file >$@,$(scan_trace))
 $(SCAN_DIR)/lengths.awk: tools/scan.mk | $(SCAN_DIR)
 	$(file >$@,$(scan_lengths))
+$(SCAN_DIR)/tile_lengths.awk: tools/scan.mk | $(SCAN_DIR)
+	$(file >$@,$(scan_tile_lengths))
+
+ifeq ($(LEVEL),tce_top)
+
+# The top runs on the routed netlists and chain files of both levels, taken
+# as they are. No stage rule is called, so a layout run of the top can go on
+# beside it. Point these at copies to keep a run apart from such a rebuild.
+SCAN_TOP_NETLIST ?= build/tce_top/final.v
+SCAN_TILE_NETLIST ?= build/tce_tile/final.v
+SCAN_TOP_CHAINS ?= build/tce_top/scan_chains.txt
+SCAN_TILE_CHAINS ?= build/tce_tile/scan_chains.txt
+SCAN_MODELS ?= tests/models/fakeram_256x128.v
+SCAN_EXTRA_CYCLES ?= 2000
+SCAN_SEED ?= 1
+SCAN_INPUTS := $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TILE_CHAINS)
 
 .PHONY: scan-shift
 scan-shift: $(SCAN_INPUTS) $(SCAN_DIR)/trace.awk $(SCAN_DIR)/lengths.awk
@@ -229,17 +266,38 @@ scan-shift: $(SCAN_INPUTS) $(SCAN_DIR)/trace.awk $(SCAN_DIR)/lengths.awk
 
 else
 
-SCAN_STAGE ?= detail_place
-
-.PHONY: scan-shift
-scan-shift: $(BUILD_DIR)/$(SCAN_STAGE).odb
+# The tile runs on the netlist of its routed layout, which is the netlist
+# that is handed off, and on its chain file, both taken as they are, as at
+# the top. SCAN_STAGE names an earlier stage to write a netlist from that
+# stage's layout instead.
+SCAN_STAGE ?= final
+SCAN_TILE_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+ifeq ($(SCAN_STAGE),final)
+SCAN_TILE_NETLIST ?= $(BUILD_DIR)/final.v
+else
+SCAN_TILE_NETLIST ?= $(BUILD_DIR)/scan/netlist.v
+$(BUILD_DIR)/scan/netlist.v: $(BUILD_DIR)/$(SCAN_STAGE).odb
 	@mkdir -p $(BUILD_DIR)/scan
 	@SCAN_STAGE=$(SCAN_STAGE) $(call layout_cmd,scan_netlist)
-	@sed -E -e '/^ *TAPCELL_ASAP7_75t_/d' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(BUILD_DIR)/scan/netlist.v > $(BUILD_DIR)/scan/netlist_models.v
-	@lengths=$$(awk '!/^#/ {count[$$1]++} END {for (c in count) printf "+chain%s=%d ", c, count[c]}' $(BUILD_DIR)/scan_chains.txt); \
-	  poppy sim --timescale 1ns/1ps -nospecify $(SCAN_CELL_MODELS) $(BUILD_DIR)/scan/netlist_models.v tb/$(LEVEL)_scan_tb.sv \
-	  --top $(LEVEL)_scan_tb $$lengths > $(BUILD_DIR)/logs/scan_shift.log 2>&1; status=$$?; \
-	  grep -E "^(chains|cycle 0|[0-9]+ passed|BENCH|cycle [0-9]+ chain)" $(BUILD_DIR)/logs/scan_shift.log | head -n 20; \
-	  test $$status -eq 0 && tail -n 1 $(BUILD_DIR)/logs/scan_shift.log | grep -q "BENCH PASS"
+endif
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_DIR)/trace.awk $(SCAN_DIR)/tile_lengths.awk
+	@echo "== scan shift $(LEVEL) on $(SCAN_TILE_NETLIST)"
+	@start=$$(date +%s); \
+	  sed 's/\\//g' $(SCAN_TILE_CHAINS) > $(SCAN_DIR)/tile_chains.txt; \
+	  chains=$$(awk '!/^#/ {print $$1}' $(SCAN_DIR)/tile_chains.txt | sort -u | wc -l); \
+	  awk -v chains=$$chains -v names=$(SCAN_DIR)/tile_flops.txt -f $(SCAN_DIR)/trace.awk $(SCAN_TILE_NETLIST) \
+	    > $(SCAN_DIR)/tile_trace.txt || exit 1; \
+	  plusargs=$$(awk -v chains=$$chains -f $(SCAN_DIR)/tile_lengths.awk $(SCAN_DIR)/tile_chains.txt \
+	    $(SCAN_DIR)/tile_trace.txt $(SCAN_DIR)/tile_flops.txt) || exit 1; \
+	  sed -E -e '/^ *TAPCELL_ASAP7_75t_/d' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
+	    $(SCAN_TILE_NETLIST) > $(SCAN_DIR)/netlist_models.v; \
+	  $(POPPY) sim --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --timescale 1ns/1ps -nospecify \
+	    $(SCAN_CELL_MODELS) $(SCAN_DIR)/netlist_models.v tb/$(LEVEL)_scan_tb.sv \
+	    --top $(LEVEL)_scan_tb $$plusargs > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	  grep -E "^(chains|cycle 0|[0-9]+ passed|BENCH|cycle [0-9]+ chain)" $(SCAN_DIR)/scan_shift.log | head -n 20; \
+	  echo "scan shift took $$(($$(date +%s) - start)) s, log in $(SCAN_DIR)/scan_shift.log"; \
+	  test $$status -eq 0 && tail -n 1 $(SCAN_DIR)/scan_shift.log | grep -q "BENCH PASS"
 
 endif
