@@ -8,7 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Route
+# Start an empty congestion report, which the router writes only where it
+# finds congestion; without -allow_congestion it stops on any overflow.
 file mkdir $build/reports
+close [open $build/reports/global_route.congestion.rpt w]
 global_route -congestion_report_file $build/reports/global_route.congestion.rpt {*}[tool_options global_route]
 
 # Repair setup and hold on the routes, then route the changed nets again
