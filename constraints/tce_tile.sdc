@@ -21,11 +21,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Mode
-set scan_enable [expr {$mode eq "shift"}]
-# Hold scan_en at 0 in func and at 1 in shift: capture paths are timed at
-# 1 GHz, and the chains through SI only at the 100 MHz shift clock.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable
+# In func scan_en stays low, because capture is timed at 1 GHz through D.
+# In shift it is left free, so its tree to every SE pin and clock gate test
+# enable is timed from the port budget below within one shift period.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Ports as the neighbours drive and load them
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -36,17 +38,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # West inputs from the neighbour's bus registers
-# The minimum lets the tile's own hold repair pad its input paths.
+# The minimum is the east outputs' minimum less 25 ps of clock skew between
+# adjacent tiles, so the input paths need little hold padding.
 set west_inputs [get_ports {in_w_* res_w_* scan_in*}]
-set_input_delay {*}$outside -max 650 $west_inputs
-set_input_delay {*}$outside -min -25 $west_inputs
+set_input_delay {*}$outside -max 520 $west_inputs
+set_input_delay {*}$outside -min 10 $west_inputs
 
 # East outputs to the neighbour's bus registers
+# The minimum output delay of -35 ps asks every east path to take at least
+# 35 ps from the mean clock arrival, which the next tile's inputs count on.
 set east_outputs [get_ports {in_e_* res_e_* scan_out*}]
-set_output_delay {*}$outside -max 600 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -max 500 $east_outputs
+set_output_delay {*}$outside -min -35 $east_outputs
 
 # South inputs from the top's reset flop and scan-enable tree
-set south_inputs [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -max 450 $south_inputs
-set_input_delay {*}$outside -min -25 $south_inputs
+set_input_delay {*}$outside -max 450 [get_ports rst_n]
+set_input_delay {*}$outside -min -25 [get_ports rst_n]
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+} else {
+  set_input_delay {*}$outside -max 450 [get_ports scan_en]
+}
+set_input_delay {*}$outside -min -25 [get_ports scan_en]

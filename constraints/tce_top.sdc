@@ -30,11 +30,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Mode
-set scan_enable [expr {$mode eq "shift"}]
-# Hold scan_en at 0 in func and at 1 in shift: capture paths are timed at
-# 1 GHz, and the chains through SI only at the 100 MHz shift clock.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable
+# In func scan_en stays low, because capture is timed at 1 GHz through D.
+# In shift it is left free, so its tree across the strip to every tile, SE
+# pin and clock gate test enable is timed within one shift period.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Ports as the SoC drives and loads them
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

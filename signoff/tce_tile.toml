@@ -17,38 +17,38 @@ sdc = ["constraints/tce_tile.sdc"]
 # West pins, from the west neighbour's bus registers
 [[timing.port]]
 name = "in_w_*"
-input_ns = [-0.025, 0.65]
+input_ns = [0.010, 0.52]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "res_w_*"
-input_ns = [-0.025, 0.65]
+input_ns = [0.010, 0.52]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.025, 0.65]
+input_ns = [0.010, 0.52]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # East pins, to the east neighbour's bus registers
 [[timing.port]]
 name = "in_e_*"
-output_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "res_e_*"
-output_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.6]
+output_ns = [-0.035, 0.50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
@@ -59,8 +59,17 @@ input_ns = [-0.025, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# In shift scan_en also carries the top's port budget and strip
 [[timing.port]]
 name = "scan_en"
+modes = ["shift"]
+input_ns = [-0.025, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
 input_ns = [-0.025, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
