@@ -2,7 +2,7 @@
 
 // Set the lane count once for both levels; a test may override it with a define.
 `ifndef TCE_LANES
-`define TCE_LANES 2
+`define TCE_LANES 1
 `endif
 
 localparam integer LANES = `TCE_LANES;

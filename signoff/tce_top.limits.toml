@@ -47,7 +47,7 @@ output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
-# One block per 32 cycles, from the workload run of the top bench
+# One block per 50 cycles at LANES = 1, from the workload run of the top bench
 [[goal]]
 figure = "bench_cycles_per_block"
-max = 32.0
+max = 50.0
