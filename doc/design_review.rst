@@ -5,9 +5,11 @@ The plan was reviewed before design work started, by reviewers who had no part i
 who had only the requirements and the plan. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan against the
 requirements added SR-1 and SR-2. SR-3 was found while the tile schedule was built, and SR-4
-in the first placement of the top.
-Each fault below is fixed in *SUTTON-TCE plan* and
-*SUTTON-TCE interface*, and the last column names the test or run that covers it.
+in the first placement of the top. DR-11 to DR-14 were found when the engine was rebuilt at
+``LANES`` = 1.
+Each fault up to SR-4 is fixed in *SUTTON-TCE plan* and
+*SUTTON-TCE interface*, DR-11 to DR-14 in the outlines, testbenches and scripts, and the last
+column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +127,42 @@ Each fault below is fixed in *SUTTON-TCE plan* and
        the distribution strip.
      - placed timing of the top, and top bench runs ``test=narrow_stall`` (capacities) and
        ``test=reset_min`` (reset edges)
+   * - DR-11
+     - At ``LANES`` = 1 the tile's cells take 52.5% of the core of the frozen tile outline,
+       which was sized from the synthesis at ``LANES`` = 2. The outline no longer follows
+       the plan's sizing rule, and the top's die and bumps follow from it.
+     - serious
+     - Both outlines and the bump file are derived again from the synthesis at ``LANES`` = 1.
+     - the placed check of CI, the bump step of ``make signoff``, and the sign-off verdicts of
+       both levels (``make signoff`` at ``LANES`` = 1)
+   * - DR-12
+     - ``test=reset_timing`` cut traffic at points chosen for ``LANES`` = 2. At ``LANES`` = 1
+       the tiles' timers had nearly run out at those points, so a feeder block timer that a
+       reset leaves running passed the run (bench and cases of ``67781f2`` on the mutated
+       copy, 194 checks passed).
+     - serious
+     - Each reset follows the last block of a round by a delay derived from the block time
+       and the result step, so that ``rst_n`` is first sampled low 15 edges after the eighth
+       tile's row-0 read of its next block. A probe in ``make bench`` measures the distance
+       and fails the run outside 10 to 20 edges.
+     - top bench run ``test=reset_timing`` (15 edges at each of the three resets), and the
+       feeder-timer mutant, which that run catches at ``LANES`` = 1 (block 7 leaves at edge
+       731 after ``rst_n`` rises instead of 452)
+   * - DR-13
+     - The unit test scripts passed ``TCE_LANES`` = 2 as a define unless ``LANES`` was set,
+       and the define overrides the header. After the header moved to ``LANES`` = 1, every
+       unit test but the sequencer's still ran at ``LANES`` = 2.
+     - minor
+     - The define is passed only when ``LANES`` is set, and every unit log prints the lane
+       count and where it came from. The sequencer test still sweeps ``LANES`` 1 to 4.
+     - the unit logs of ``make unit``, all 19 of which print ``LANES 1``
+   * - DR-14
+     - The project's copy of the limits still asked for 32.0 cycles a block, which the
+       workload run at ``LANES`` = 1 fails with 50.0, and the lock check saw the copy differ
+       from the locked limits. The workload run's own bound was ``BLOCK_CYCLES`` / 8 + 0.5,
+       looser than the goal.
+     - minor
+     - The copy takes the locked goal of 50.0 with the header change, and the bench bound
+       is ``BLOCK_CYCLES`` / 8 exactly, 50.0 at ``LANES`` = 1.
+     - the lock and bench checks of the top's sign-off, with ``FIGURE cycles_per_block
+       50.0`` from ``test=workload`` (run ``build/signoff/hA_top``)

@@ -225,13 +225,21 @@ configuration packet that arrives while it is low waits like any other beat. Onc
 ``m_axis_tready`` rises again after a stall, the engine sends at most one block every two
 cycles on average until the output buffer is empty. Two blocks may go out back to back.
 
+These capacities set how long ``m_axis_tready`` can stay low before the source is held
+back. At one block every 50 cycles (``LANES`` = 1), a source that keeps up with the engine
+fills the output buffer in 512 x 50 = 25,600 cycles and the input rings in 256 x 50 = 12,800
+cycles more, so ``s_axis_tready`` falls after 38,400 cycles (38.4 us at 1.0 GHz) with strips
+of 16 blocks or more. For other widths the time is 50 cycles for each block of both columns
+of the table, 3,200 cycles for 1-block strips. In the other direction, input rings that are
+full keep the engine busy for 12,800 cycles while the source sends nothing.
+
 Throughput and latency
 ----------------------
 
-Each of the eight tiles encodes one block in a block time of ``BLOCK_CYCLES`` cycles (256
-at ``LANES`` = 2), whatever the data or the format. Blocks go to the tiles round robin, so
-the engine sustains one block every ``BLOCK_CYCLES`` / 8 cycles (32 at ``LANES`` = 2, that
-is 500 Mtexel/s at 1.0 GHz), provided that the source supplies four beats a block and
+Each of the eight tiles encodes one block in a block time of ``BLOCK_CYCLES`` cycles (400
+at ``LANES`` = 1), whatever the data or the format. Blocks go to the tiles round robin, so
+the engine sustains one block every ``BLOCK_CYCLES`` / 8 cycles (50 at ``LANES`` = 1, that
+is 320 Mtexel/s at 1.0 GHz), provided that the source supplies four beats a block and
 ``m_axis_tready`` is high. After reset the first eight blocks start four cycles apart, one
 to each tile, and later blocks follow at the block time of their tile, so the rate is an
 average over eight blocks.
@@ -240,7 +248,9 @@ The latency of a block is counted from the rising edge at which ``u_in_ram0`` sa
 read of the block's row 0 to the rising edge at which an output SRAM samples the write of
 its encoded block. It is 16 + ``RESULT_CYCLE`` cycles for every block and every tile,
 where ``RESULT_CYCLE`` is the tile's result step given in *SUTTON-TCE plan*, section
-*Tile schedule*. The limit is 272 cycles at ``LANES`` = 2.
+*Tile schedule*. At ``LANES`` = 1 this is 346 cycles. The limit is 16 + ``RESULT_LIMIT``
+cycles, where ``RESULT_LIMIT`` is the latest result step in the RTL's header, so 425 cycles at
+``LANES`` = 1.
 
 Reset
 -----
@@ -346,7 +356,8 @@ Scan
 
 Every flop of both levels is a scan flop after implementation. Four chains run from
 ``scan_in[k]`` through the eight tiles and then the engine's own flops to ``scan_out[k]``,
-13,536 to 13,546 flops each in the routed engine. Data shifts through a chain without
+each about a quarter of the engine's flops (13,536 to 13,546 in the routed engine at
+``LANES`` = 2). Data shifts through a chain without
 inversion. The tile's RTL ties its ``scan_out`` low, and the engine's RTL joins the tiles'
 chains from ``scan_in`` to ``scan_out``, so the chains exist in full only after
 implementation. In functional operation ``scan_en`` must be held at 0.

@@ -696,6 +696,30 @@ module tce_top (
         @(posedge clk) disable iff (east_rst_n !== 1'b1)
         block_write |-> $past(row0_read, LATENCY)
     );
+
+    // Check each tile at its own offsets
+    // Tile k takes row 0 at its west pins 3 + k edges after the read and loads its own result,
+    // with its west result bus idle, 10 - k edges before the write. This ties each block to
+    // the tile that encoded it and holds every tile to the one latency.
+
+    // Declare the sampled nets outside the loop. Verilator's $past of a net declared inside
+    // it reads the net of the first pass.
+    wire [TILES:0]   result_row_valid = {last_result_valid, result_valid, 1'b0};
+    wire [TILES-1:0] row0_taken;
+
+    genvar tile;
+    generate
+        for (tile = 0; tile < TILES; tile = tile + 1) begin : g_tile_latency
+            assign row0_taken[tile] = bus_valid[tile] && bus_tag[tile] == 3'd0;
+
+            tile_result_step: assert property (
+                @(posedge clk)
+                quiet_part && $past(quiet_part, WINDOW - WINDOW_PART) && $past(row0_read, LATENCY)
+                && $past(row0_taken[tile], LATENCY - 3 - tile)
+                |-> block_write && $past(result_row_valid[tile + 1], 9 - tile) && !$past(result_row_valid[tile], 10 - tile)
+            );
+        end
+    endgenerate
     /* verilator lint_on TICKCOUNT */
 
 endmodule

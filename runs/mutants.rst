@@ -1,7 +1,8 @@
 Mutant checks
 =============
 
-Sign-off's mutant check runs in CI on both levels with its default draw. In the run of
+Sign-off's mutant check runs in CI on both levels with its default draw. The sections up to
+*Rebuild at LANES = 1* were run at ``LANES`` = 2. In the run of
 commit ``ace054e``'s CI (a fresh clone, 9 min 48 s for all of CI) both levels passed their
 bars: the tile caught 27 of 30 mutants over all modules and 19 of 20 in control logic,
 and the top 29 of 30 and 20 of 20.
@@ -143,3 +144,110 @@ benches on the copy:
 
    make bench BENCH_DIR=build/mut_work/m4/bench BENCH_INCLUDES=-Ibuild/mut_work/m4/rtl \
      BENCH_RTL="$(ls build/mut_work/m4/rtl/*.v) tests/models/fakeram_256x128.v tests/models/icg_model.v"
+
+Rebuild at LANES = 1
+--------------------
+
+Both levels were run on 2026-12-25 at ``LANES`` = 1, the header's default, with ``signoff
+run signoff/tce_<level>.toml --only lock,design,bench,coverage,mutants -j 4`` and their own
+``--out``. Every check passed in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``build/signoff/hA_tile``
+     - tile
+     - 1,014 of 1,014
+     - 410 of 410
+     - 29 of 30 (1 proved equivalent)
+     - 18 of 20 (1 proved equivalent)
+   * - ``build/signoff/hA_top``
+     - top
+     - 1,289 of 1,289
+     - 551 of 551
+     - 28 of 30 (2 proved equivalent)
+     - 20 of 20
+   * - ``build/signoff/hA_top2``
+     - top, with the late-tile part of ``test=reset_timing``
+     - 1,289 of 1,289
+     - 551 of 551
+     - 29 of 30 (2 proved equivalent)
+     - 20 of 20
+
+The top's workload run gave ``bench_cycles_per_block`` = 50.0 in both top runs, and the
+tile's bench gave ``bench_result_cycle`` = 330. Five mutants survived the first runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+   * - ``tce_clock_gate.v:12``, ``~rst_n`` stuck at 0 in ``u_fit.setup.hand_gate`` (tile)
+     - cannot change an output, as at ``LANES`` = 2
+   * - ``tce_axis.v:118``, ``at == SHIFT_STEP`` stuck at 1 (tile)
+     - cannot change an output, as at ``LANES`` = 2. The front half's schedule does not
+       depend on the lane count.
+   * - ``tce_fit_setup.v:139``, bit 16 of ``value * 683`` stuck at 0 (top, ``u_tile6``)
+     - cannot change an output, as at ``LANES`` = 2
+   * - ``tce_refit_divider.v:38``, ``load`` inverted as the enable of ``negative`` in
+       ``u_fit.solvers[0].solver.dividers[5]`` (tile)
+     - cannot change an output at ``LANES`` = 1, see below
+   * - ``tce_feeder.v:198``, bit 4 of ``u_tile7``'s ``tile_timer`` stuck at 0 in its
+       decrement (top)
+     - caught by ``test=reset_timing`` in ``build/signoff/hA_top2``, after its late-tile
+       part was added
+
+The timer mutant makes the block timer of ``u_tile7`` run out after 207 cycles instead of
+399. The feeder serves the tiles in order, so in a steady stream ``u_tile7`` gets its block
+four cycles after ``u_tile6``, whose own timer holds both back, and no run had a gap in the
+input just before a block of ``u_tile7``. ``test=reset_timing`` now ends with eight parts,
+one for each tile. Each lets the engine go idle, sends blocks up to the tile before the one
+under test, holds the input for three block periods and then sends a 16-block strip. The
+tile under test starts about half a block time after its neighbour, and the round comes back
+to it while its timer still runs. The same change made by hand to a copy of the RTL, with the
+assertions left out as sign-off leaves them out, gives:
+
+.. code-block:: text
+
+   ERROR cycle 20605: block 410: got data d58a9bb8c148fc8080ff2af2da3bc740 keep ffff last 0 user b7, model data 14cefdbd7a208ef8962081861811cc2a keep ffff last 0 user b7
+
+With the assertions in, the block latency check fails first (``read_gets_write``). The same
+change on the timers of ``u_tile3`` and ``u_tile0`` also fails the run. The workload run
+passes for ``u_tile7`` and ``u_tile3`` and fails only for ``u_tile0``, which leads every
+round.
+
+The divider mutant lets ``negative`` follow ``below_zero`` in every cycle but the load. The
+sixth divider is loaded last, from operands that stay fixed until the solver's next load,
+and its quotient is read nine edges later. At ``LANES`` = 1 each solver is loaded at most
+once every 20 cycles (one fit slot, measured in ``test=spaced``), so ``below_zero`` cannot
+change before the read. A copy of the RTL with this change in the sixth divider of both
+solvers passes all five tile runs at ``LANES`` = 1. The same copy at ``LANES`` = 2, where a
+slot is 12 cycles, fails 102 blocks of ``test=spaced``. This reason was not proved with a
+formal tool.
+
+The feeder timer that a reset does not clear (DR-12) was applied by hand, to ``u_tile7``'s
+timer and to all eight, on copies of the RTL at ``LANES`` = 1. Both fail ``test=reset_timing``
+and the unchanged RTL passes:
+
+.. code-block:: text
+
+   cycle 22569: segment 2 block 7 left at edge 731 after rst_n rose, segment 0's at edge 452
+   ERROR cycle 22569: segment 2: 16 blocks leave at the same edges after rst_n rises as in segment 0
+
+With the bench and cases of ``67781f2``, whose reset points were chosen for ``LANES`` = 2,
+the ``u_tile7`` copy passed the run at ``LANES`` = 1 (194 passed, 0 failed). The probe of
+``make bench`` reports each reset of the new run 15 edges after the eighth tile's row-0 read:
+
+.. code-block:: text
+
+   probe: rst_n sampled low 15 edges after row-0 read 48 since reset, which went to tile 7
+   probe: rst_n sampled low 15 edges after row-0 read 64 since reset, which went to tile 7
+   probe: rst_n sampled low 15 edges after row-0 read 80 since reset, which went to tile 7
+
+Sign-off's netlist simulation (``gatesim``) was not run on either level.

@@ -4,6 +4,11 @@
 
 module tce_reset_xcheck_tb;
 
+  `include "tce_params.vh"
+
+  // Time for the block to come out, counted from the reset
+  localparam integer WATCH_CYCLES = 200 + BLOCK_CYCLES + 16 + RESULT_LIMIT;
+
   reg          clk;
   reg          rst_n;
   reg  [127:0] s_axis_tdata;
@@ -110,7 +115,7 @@ module tce_reset_xcheck_tb;
     s_axis_tvalid = 1'b0;
 
     // Watch the block come out
-    while (cycle < 700) begin
+    while (cycle < WATCH_CYCLES) begin
       @(negedge clk);
       cycle = cycle + 1;
     end

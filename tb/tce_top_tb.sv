@@ -5,6 +5,7 @@
 module tce_top_tb;
 
   `include "tce_params.vh"
+  `include "tce_schedule.vh"
 
   localparam integer MAX_BEATS = 8192;
   localparam integer MAX_BLOCKS = 4096;
@@ -16,10 +17,18 @@ module tce_top_tb;
   localparam integer TRIGGER_BEATS = 4;
   localparam integer RESET_IN_STALL = 8;
   localparam integer TIMED = 16;
+  localparam integer ROUND_RESET = 32;
+  localparam integer INPUT_GAP = 64;
+
+  // Result step of the plan's schedule table, which the header must match
+  localparam integer PLAN_RESULT_CYCLE = (LANES == 1) ? 330 : (LANES == 2) ? 234 : (LANES == 3) ? 232 : 230;
 
   // Input quiet time that ends a stall, longer than any gap between narrow strips
-  localparam integer QUIET_CYCLES = 1500;
-  localparam integer DRAIN_CYCLES = 600;
+  // A tile takes a new block at most one block time after its last, so four block times is ample.
+  localparam integer QUIET_CYCLES = 4 * BLOCK_CYCLES;
+
+  // Time for a block started just before the last one left to come out too
+  localparam integer DRAIN_CYCLES = BLOCK_CYCLES + 16 + RESULT_LIMIT;
   localparam integer IDLE_LIMIT = 8000;
   localparam integer FILL_BLOCKS = 16;
   localparam integer MAX_ERRORS_SHOWN = 20;
@@ -29,6 +38,18 @@ module tce_top_tb;
   localparam integer RESET_MIN_EDGES = 4;
   localparam integer RESET_FALL_EDGES = 5;
   localparam integer RESET_RISE_EDGES = 5;
+
+  // Round-timed resets
+  // The trigger block is the eighth of a round, so the eighth tile reads its next block one block
+  // time after the trigger's own row-0 read. The trigger left 16 + RESULT_CYCLE edges after that
+  // read and OUTPUT_EDGES more from the output SRAM write to its m_axis transfer, a figure of this
+  // RTL that the interface leaves open. The wait leaves out the edge at which the reset starts and
+  // the one that first samples rst_n low, so rst_n is first sampled low RESET_LEAD edges after the
+  // eighth tile's row-0 read. The row-0 read probe of make bench measures that distance.
+  localparam integer OUTPUT_EDGES = 5;
+  localparam integer RESET_LEAD = 15;
+  localparam integer NEXT_READ_DELAY = BLOCK_CYCLES - (16 + RESULT_CYCLE + OUTPUT_EDGES);
+  localparam integer ROUND_DELAY = NEXT_READ_DELAY + RESET_LEAD - 2;
 
   // Run settings
   string test_name;
@@ -407,7 +428,7 @@ module tce_top_tb;
     real limit;
     integer last;
 
-    limit = BLOCK_CYCLES / 8.0 + 0.5;
+    limit = real'(BLOCK_CYCLES) / TILES;
     last = FILL_BLOCKS + 8 * ((run_blocks - 1 - FILL_BLOCKS) / 8);
     if (last <= FILL_BLOCKS) begin
       report_error("too few blocks to measure the block rate");
@@ -418,7 +439,7 @@ module tce_top_tb;
     if (figure) begin
       $display("FIGURE cycles_per_block %.1f", rate);
     end
-    check(rate <= limit, $sformatf("block rate %.2f cycles, limit %.1f", rate, limit));
+    check(rate <= limit, $sformatf("block rate %.2f cycles, limit %.2f", rate, limit));
   endtask
 
   // Compare the output edges of each timed segment with those of the first, counted from the rise of rst_n
@@ -556,7 +577,7 @@ module tce_top_tb;
     sample_m_valid = 1'b0;
     sample_m_ready = 1'b0;
     set_modes();
-    cycle_limit = 20000 + 200 * (segment_field(segment_count - 1, 2) + segment_field(segment_count - 1, 3));
+    cycle_limit = 20000 + 8 * (BLOCK_CYCLES / TILES) * (segment_field(segment_count - 1, 2) + segment_field(segment_count - 1, 3));
 
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -566,11 +587,14 @@ module tce_top_tb;
     s_axis_tdata = '0;
     m_axis_tready = 1'b0;
 
-    $display("test %s seed %0d period %.3f ns, %0d segments, LANES %0d, block time %0d cycles",
-             test_name, seed, period_ns, segment_count, LANES, BLOCK_CYCLES);
+    $display("test %s seed %0d period %.3f ns, %0d segments, LANES %0d, block time %0d cycles, result step %0d",
+             test_name, seed, period_ns, segment_count, LANES, BLOCK_CYCLES, RESULT_CYCLE);
     check(segment_count > 0, $sformatf("%0d segments read from %s", segment_count, case_folder));
     check(BLOCK_CYCLES == (LANES == 1 ? 400 : LANES == 2 ? 256 : LANES == 3 ? 192 : 160),
           "block time matches the lane count");
+    check(RESULT_CYCLE == PLAN_RESULT_CYCLE && RESULT_CYCLE <= RESULT_LIMIT,
+          $sformatf("result step %0d as planned, block latency %0d, limit %0d", RESULT_CYCLE, 16 + RESULT_CYCLE,
+                    16 + RESULT_LIMIT));
 
     // Power up through a reset, offering the first beat throughout
     #(period_ns * 0.3);
@@ -583,6 +607,12 @@ module tce_top_tb;
       segment_block_start = segment_field(segment, 2);
       $display("cycle %0d: segment %0d, %0d beats, %0d blocks, flags %0d", cycle, segment,
                segment_field(segment, 1), segment_field(segment, 3), flags);
+
+      // Hold the input for the trigger's count of block periods
+      if ((flags & INPUT_GAP) != 0) begin
+        $display("cycle %0d: input held for %0d cycles", cycle, trigger * (BLOCK_CYCLES / TILES));
+        repeat (trigger * (BLOCK_CYCLES / TILES)) @(posedge clk);
+      end
 
       // Hold the output until every earlier block is out, so that the stall count is exact
       if ((flags & START_STALL) != 0) begin
@@ -608,7 +638,7 @@ module tce_top_tb;
         if ((flags & RESET_IN_STALL) == 0) begin
           stall_output = 1'b0;
         end else begin
-          repeat (random_below(CONTROL, 1200)) @(posedge clk);
+          repeat (random_below(CONTROL, 3 * BLOCK_CYCLES)) @(posedge clk);
         end
       end
 
@@ -617,6 +647,13 @@ module tce_top_tb;
           if ((flags & TRIGGER_BEATS) != 0) begin
             while (segment_beats() < trigger && beat_pointer < beat_limit) @(posedge clk);
             delay = random_below(CONTROL, 8);
+          end else if ((flags & ROUND_RESET) != 0) begin
+            while (segment_blocks() < trigger) @(posedge clk);
+            delay = ROUND_DELAY;
+            $display("cycle %0d: block %0d out, the eighth tile reads its next block in %0d edges, reset %0d edges after that",
+                     cycle, trigger - 1, NEXT_READ_DELAY, RESET_LEAD);
+            check(NEXT_READ_DELAY >= 0, $sformatf("segment %0d: reset point %0d edges after block %0d left",
+                                                   segment, ROUND_DELAY, trigger - 1));
           end else begin
             while (segment_blocks() < trigger) @(posedge clk);
             delay = random_below(CONTROL, test_name == "reset_min" ? 48 : 8);

@@ -20,6 +20,8 @@ START_STALL = 2
 TRIGGER_BEATS = 4
 RESET_IN_STALL = 8
 TIMED = 16
+ROUND_RESET = 32
+INPUT_GAP = 64
 
 
 # Beat packing
@@ -404,14 +406,29 @@ def run_reset_timing(rng):
     segments = [Segment(flags=TIMED)]
     segments[0].beats = [packet_beat] + strip_beats(probe_blocks)
 
-    # Cut the traffic after six blocks of a round are out. With the whole segment waiting at
-    # the input, every tile has then just started its next block.
-    for trigger, length in ((22, 5), (38, 4), (54, 9)):
-        busy = Segment(flags=END_RESET, trigger=trigger, length=length)
+    # Cut the traffic once the last block of a round is out. With the probe strip's 16 blocks
+    # these are rounds 5, 7 and 9 since the reset. The bench then waits, from the block time and
+    # the result step, until the eighth tile has just started its next block, so every tile's
+    # timer holds most of a block time when the reset comes.
+    for trigger, length in ((24, 5), (40, 4), (56, 9)):
+        busy = Segment(flags=END_RESET | ROUND_RESET, trigger=trigger, length=length)
         plain_strips(rng, busy, [40, 24, 9], tag=0x60 + trigger)
         again = Segment(flags=TIMED)
         again.beats = [packet_beat] + strip_beats(probe_blocks)
         segments.extend([busy, again])
+
+    # Start each tile's block late against the block of the tile before it, so that the next
+    # round reaches that tile while its own timer still runs. The engine is idle after the
+    # long gap, the short gap puts about half a block time between the two tiles, and the
+    # 16-block strip brings the round back to the late tile.
+    next_tile = 0
+    for tile in range(8):
+        lead = Segment(flags=INPUT_GAP, trigger=24)
+        plain_strips(rng, lead, [(tile - 1 - next_tile) % 8 + 1], tag=0xA0 + tile)
+        late = Segment(flags=INPUT_GAP, trigger=3)
+        plain_strips(rng, late, [16], first_format=1, tag=0xB0 + tile)
+        segments.extend([lead, late])
+        next_tile = tile
     return segments
 
 
