@@ -116,7 +116,7 @@ set sram_clock_reach 150
 set sram_clock_tolerance 10
 set sram_direct_reach 40
 set tile_clock_pin clk
-set adjacent_tile_skew_max 40
+set adjacent_tile_skew_max 25
 set tile_pin_balance 10
 set tile_pin_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 

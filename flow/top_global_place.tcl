@@ -123,6 +123,33 @@ foreach {pattern point} $strip_units {
 close $record
 puts "fixed $fixed cells of the control units in the strip"
 
+# Fence the units of each end between the die edge and the row's channel
+# Without a fence the placer let about 200 cells of the feeder drift east
+# along the strip, some to the east end, and their bus registers then
+# missed setup by up to 5 ns. The fences are taken down after global
+# placement, because legalization would push every cell outside the units,
+# the clock tree's and the repairs' buffers among them, out of a fence.
+set die [$block getDieArea]
+set fences {}
+set channel [expr {round($tile_channel * $dbu)}]
+foreach {end units x_min x_max} [list \
+  west $west_units [$die xMin] [expr {$row_west - $channel}] \
+  east $east_units [expr {$row_east + $channel}] [$die xMax]] {
+  set region [odb::dbRegion_create $block ${end}_end]
+  lappend fences $region
+  odb::dbBox_create $region $x_min [$die yMin] $x_max [$die yMax]
+  set fenced 0
+  foreach inst [$block getInsts] {
+    regsub {[./$].*} [$inst getName] {} unit
+    if {$unit in $units} {
+      $region addInst $inst
+      incr fenced
+    }
+  }
+  puts [format "fenced %d cells of the %s end in x %.3f to %.3f um" $fenced $end \
+    [expr {$x_min / double($dbu)}] [expr {$x_max / double($dbu)}]]
+}
+
 # Take scan_out off the last tile until the chains are stitched
 # The ports leave on the west edge, so the placer would time and buffer a
 # net across the whole row that the stitch replaces.
@@ -141,6 +168,9 @@ set scan_enable_net [get_nets -of_objects [get_ports $scan_enable_port]]
 set_dont_touch $scan_enable_net
 global_placement -timing_driven -density $place_density -overflow $place_overflow {*}[tool_options global_placement]
 unset_dont_touch $scan_enable_net
+foreach region $fences {
+  odb::dbRegion_destroy $region
+}
 
 report_stage global_place
 save_design global_place
