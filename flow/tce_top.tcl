@@ -102,19 +102,13 @@ set scan_end_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 # The tiles are sinks whose models carry their own tree, so the builder
-# clocks their pins that much ahead of the top's registers. The SRAMs
-# are taken off the clock before the tree and get a buffer of their own
-# on it after.
+# clocks their pins that much ahead of the top's registers. Each pair of
+# SRAMs hangs on a tap buffer that the builder balances like a register.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set sram_clock_pin clk
-# The SRAMs are balanced to the registers, and so to the tiles' internal
-# registers, from a tree net within reach.
-set sram_clock_lead 0
-set sram_clock_reach 150
-set sram_clock_tolerance 10
-set sram_direct_reach 40
+set sram_tap_buffer BUFx4_ASAP7_75t_L
 set tile_clock_pin clk
 set adjacent_tile_skew_max 25
 set tile_pin_balance 10
