@@ -1,17 +1,17 @@
 name,figure,value
-tce_tile,bench_result_cycle,234
-tce_tile,cell_area_um2,6665.84
-tce_tile,core_area_um2,9595.74
-tce_tile,die_area_um2,9804.29
+tce_tile,bench_result_cycle,330
+tce_tile,cell_area_um2,5852.03
+tce_tile,core_area_um2,8620.16
+tce_tile,die_area_um2,8817.98
 tce_tile,excepted_endpoints,0
 tce_tile,exceptions,1
-tce_tile,hold_slack_ns,0.007821
+tce_tile,hold_slack_ns,0.005972
 tce_tile,period_ns,1
-tce_tile,power_mw,8.40242
-tce_tile,setup_slack_ns,0.006824
-tce_tile,synth_cells,38733
-tce_tile,timed_endpoints,26038
-tce_tile,wire_length_um,205715
+tce_tile,power_mw,6.32646
+tce_tile,setup_slack_ns,0.04408
+tce_tile,synth_cells,33816
+tce_tile,timed_endpoints,30639
+tce_tile,wire_length_um,175627
 tce_top,bench_cycles_per_block,32
 tce_top,cell_area_um2,2210.97
 tce_top,core_area_um2,110862
