@@ -1,9 +1,10 @@
 SUTTON-TCE plan
 ===============
 
-SUTTON-TCE compresses RGBA8 texels into BC1 or BC7 blocks at one block every 32 cycles of
-a 1.0 GHz clock, that is 500 Mtexel/s. It is built on ASAP7 in two levels. The encoder
-tile (``tce_tile``) takes one 4x4 block every 256 cycles and is hardened once. The engine
+SUTTON-TCE compresses RGBA8 texels into BC1 or BC7 blocks at one block every 50 cycles of
+a 1.0 GHz clock, that is 320 Mtexel/s, with one projection lane a tile (``LANES`` = 1). It
+is built on ASAP7 in two levels. The encoder tile (``tce_tile``) takes one 4x4 block every
+400 cycles and is hardened once. The engine
 (``tce_top``) places eight copies of it in one row from west to east, with the input
 stream and its four SRAMs at the west end and the output SRAMs and output stream at the
 east end. The ports and the behaviour at them are given in *SUTTON-TCE interface*.
@@ -168,7 +169,7 @@ candidate's refit solve overlaps the other candidates' passes. All figures follo
 The limit is the architecture's result step, and at ``LANES`` = 1 also the block time less
 one cycle, because the result must enter the result register before the next block
 starts. ``LANES`` 3 and 4 elaborate and encode correctly, but their schedules are longer
-than their rows allow, so they are not legal. The engine is built at ``LANES`` = 2.
+than their rows allow, so they are not legal. The engine is built at ``LANES`` = 1.
 
 Latency
 -------
@@ -201,16 +202,29 @@ read to the edge at which an output SRAM samples its write.
      -
      - 16 + ``RESULT_CYCLE``
 
+At ``LANES`` = 1 the total is 16 + 330 = 346 cycles, against the limit of 425 cycles given in
+*SUTTON-TCE interface*, section *Throughput and latency*.
+
+Planned size
+------------
+
+The tile is planned at about 35,000 synthesized cells at ``LANES`` = 1, and the top's own
+logic (stream writer, feeder, queues, row crossings, reset tree, collector and stream reader)
+at about 12,000. The trial synthesis of the tile at ``LANES`` = 1 measured 34,599 cells,
+5,999 registers and 5,034 um2 of cell area (run record *Trial synthesis of the tile at each
+lane count*).
+
 Floorplan
 ---------
 
 The tile's core is sized from its synthesized cell area at the starting utilization of 58%,
-with a height three times its width. The trial synthesis at ``LANES`` = 2 gave 5,594 um2 of
-cells (38,733 cells), so the core is about 9,600 um2, and the outline, rounded up to the
-sites and to whole steps of the M4 and M5 tracks, is 57.456 x 170.640 um (run tile-2). The
-estimate of 24,000 cells would have given about 42 x 127 um. Every west bus pin has its east partner at the same
-height on the same M4 track, in the central part of each side. ``clk``, ``rst_n`` and
-``scan_en`` enter at the middle of the south edge.
+with a height three times its width. Synthesis at ``LANES`` = 1 with the tile's constraints
+gives 4,969 um2 of cells (33,816 cells), so the core is about 8,600 um2, and the outline,
+rounded to the sites and to whole steps of the M4 and M5 tracks, is 54.432 x 162.000 um,
+a die area of 8,818 um2 (run tile-4). The frozen outline of 57.456 x 170.640 um from the
+synthesis at ``LANES`` = 2 would have started at 52.5%. Every west bus pin has its east
+partner at the same height on the same M4 track, in the central part of each side.
+``clk``, ``rst_n`` and ``scan_en`` enter at the middle of the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -219,40 +233,64 @@ height on the same M4 track, in the central part of each side. ``clk``, ``rst_n`
      - Width (um)
      - Content
    * - West end
-     - about 100
-     - stream writer, configuration queue and feeder, with the four input SRAMs as two
-       mirrored pairs whose pin edges face a logic channel
+     - 63.504
+     - stream writer, configuration queue and feeder in a 20 um logic channel, with the
+       four input SRAMs as two mirrored pairs whose pin edges face it
    * - Tile row
-     - 8 x 57.456 + 7 x 7.776 = 514.08
-     - ``u_tile0`` to ``u_tile7``, R0, at a pitch of 65.664 um, with channels that hold no
+     - 8 x 54.432 + 7 x 7.776 = 489.888
+     - ``u_tile0`` to ``u_tile7``, R0, at a pitch of 62.208 um, with channels that hold no
        cells
    * - East end
-     - about 60
-     - collector, strip-record FIFO and stream reader, with the two output SRAMs as one
-       mirrored pair facing the logic
+     - 46.980
+     - collector, strip-record FIFO and stream reader in a 20.3 um logic channel, with the
+       two output SRAMs as one mirrored pair facing it
 
-The die is 628.02 x 181.98 um. The channel of 7.776 um is the smallest whole number of
-site and track steps above 7.5 um, and stays under the limit of 10 um. A distribution strip
-8.1 um tall runs under the tile row and holds the clock, reset and scan-enable buffers
-and the register stages of the row crossings. The SRAMs have all their pins on M4 on one
-edge, so that edge faces the logic that uses them.
+The die is 600.372 x 171.180 um, a die area of 102,772 um2 (run top-7). Its height is the
+tile's and the distribution strip's, which also leaves room for two SRAMs stacked at each
+end. The west and east widths each hold the channel of 7.776 um to the row. The channel of
+7.776 um is the smallest whole number of site and track steps above 7.5 um, and stays under
+the limit of 10 um. A distribution strip 8.1 um tall runs under the tile row and holds the
+clock, reset and scan-enable buffers and the register stages of the row crossings. The SRAMs
+have all their pins on M4 on one edge, so that edge faces the logic that uses them. During
+global placement the units of each end are fenced between the die edge and the row's
+channel, because without the fence about 200 cells of the feeder drifted east along the
+strip (run top-7).
+
+.. list-table:: Outlines, frozen with the RTL
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+     - Derived from
+   * - ``tce_tile``
+     - 54.432 x 162.000
+     - 8,818
+     - 4,969 um2 of synthesized cells at 58%, height three times the width
+   * - ``tce_top``
+     - 600.372 x 171.180
+     - 102,772
+     - the tile row, its channels and the two end zones
 
 Timing budgets
 --------------
 
 A bus hop runs from a bus register in one tile to the bus register of the next, so the two
 tiles' parts of it, the channel, the skew between the tiles and the setup uncertainty
-must fit in the 1000 ps period. The tile takes 650 ps of input delay and 600 ps of output
-delay, which leaves 370 ps from its clock to its east pin and 320 ps from its west pin to
-its register. The hop then needs 370 + 10 + 320 + 70 + 30 = 800 ps, and 200 ps is left.
+must fit in the 1000 ps period. The tile takes 520 ps of input delay and 500 ps of output
+delay, which leaves 470 ps from its mean clock arrival to its east pin and 450 ps from its
+west pin to its register. The hop then needs at most 470 + 10 + 450 + 25 + 30 = 985 ps, and
+the input delay of 520 ps covers the neighbour's 470 ps, the channel and 25 ps of skew
+between adjacent tiles. The routed tile uses 403 ps and 391 ps of the two parts at SS
+(run tile-4), so each keeps about 60 ps.
 
 Hold is the harder side, because 266 nets cross each channel between clock trees built
-in separate tiles. The earliest launch of the west neighbour is 45 ps at FF, and the skew
-that its clock may lead is 70 ps (30 ps for its port register against its own mean
-arrival and 40 ps between adjacent tile clock pins), so the tile's minimum input delay is
--25 ps. The tile's own hold repair pads its input paths to meet it once for all eight
-copies, and the top's clock tree must keep adjacent tile clock pins within 40 ps of each
-other. The derivation and the other ports are in *Tile constraints*, section *Port budgets*.
+in separate tiles. The tile's minimum output delay of -35 ps makes every east path take at
+least 35 ps after the tile's mean clock arrival at FF, and the next tile's minimum input
+delay of 10 ps is that less the 25 ps by which the neighbour's clock may lead. The top's
+clock tree must keep the mean clock arrivals of adjacent tiles within 25 ps of each other.
+Hold is padded with the kit's delay cells as well as buffers. The derivation and the other
+ports are in *Tile constraints*, section *Port budgets*.
 
 The top's stream ports take the budgets of the specification: 450 ps on the west stream and
 400 ps on the east stream, counted from the mean clock arrival at the registers. SRAM paths
@@ -278,7 +316,8 @@ Clocks
 ------
 
 ``clk`` is the only functional clock. It runs at 1.0 GHz in the ``func`` mode, with
-``scan_en`` held at 0, and at 100 MHz in the ``shift`` mode, with ``scan_en`` held at 1.
+``scan_en`` held at 0, and at 100 MHz in the ``shift`` mode, in which ``scan_en`` is timed
+like a data input and must settle within one shift period.
 Every flop of both levels is clocked by ``clk``, directly or through an integrated clock
 gate (``tce_clock_gate``, which wraps the library's ICG cell and takes ``scan_en`` as its
 test enable). Clock-gate enables come from registers and are forced on while reset is
@@ -288,7 +327,10 @@ The top's tree starts at the ``clk`` pin in the middle of the south edge and run
 distribution strip under the tile row to each tile's clock pin and to both ends. The
 aim is about 200 ps to the tile pins and about 180 ps inside a tile, against the limits
 of 595 ps insertion delay and 100 ps skew across the hierarchy. The top's own registers
-and SRAMs are balanced to the tiles' internal registers, not to the tile pins.
+and SRAMs are balanced to the tiles' internal registers, not to the tile pins. Each pair of
+SRAMs takes its clock from one tap buffer placed between the two clock pins, which the tree
+builder balances like a register, so every SRAM clock pin lands within a few picoseconds of
+the registers.
 
 Reset
 -----
@@ -307,13 +349,13 @@ section *Reset*.
 Row crossings
 -------------
 
-The row is about 630 um long, and a flop-to-flop path across it takes about 1000 ps of
+The row is about 600 um long, and a flop-to-flop path across it takes about 1000 ps of
 repeaters at SS. Every signal between the west end and the east end therefore crosses the
 row in register stages, one stage per tile pitch, placed in the distribution strip under
 each tile. The strip records travel east through ``u_record_hop0`` to ``u_record_hop7``,
 and the block and strip credits travel west through ``u_credit_hop7`` to
 ``u_credit_hop0``. The eight cycles of delay are harmless. A strip's record is needed at
-the reader about 250 cycles after its first block leaves the feeder, and a late credit
+the reader about 350 cycles after its first block leaves the feeder, and a late credit
 only holds a start back, so the capacities stay exactly 512 blocks and 32 strips.
 
 Scan
