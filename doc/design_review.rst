@@ -132,9 +132,11 @@ column names the test or run that covers it.
        which was sized from the synthesis at ``LANES`` = 2. The outline no longer follows
        the plan's sizing rule, and the top's die and bumps follow from it.
      - serious
-     - Both outlines and the bump file are derived again from the synthesis at ``LANES`` = 1.
-     - the placed check of CI, the bump step of ``make signoff``, and the sign-off verdicts of
-       both levels (``make signoff`` at ``LANES`` = 1)
+     - Both outlines and the bump file are derived again from the synthesis at ``LANES`` = 1:
+       the tile is 54.432 x 162.000 um and the top 600.372 x 171.180 um (*SUTTON-TCE plan*,
+       section *Floorplan*).
+     - the placed check of CI (57.6% at the floorplan, outline 1:3.00), the bump step of
+       ``make signoff``, and the sign-off verdicts of both levels (runs tile-4 and top-7)
    * - DR-12
      - ``test=reset_timing`` cut traffic at points chosen for ``LANES`` = 2. At ``LANES`` = 1
        the tiles' timers had nearly run out at those points, so a feeder block timer that a
