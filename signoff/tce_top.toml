@@ -31,7 +31,7 @@ model = ["tests/models/fakeram_256x128.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "rst_n comes from the SoC's reset controller, asynchronous to clk"
 
 # Scan is added by the flow after synthesis
