@@ -356,8 +356,7 @@ Scan
 
 Every flop of both levels is a scan flop after implementation. Four chains run from
 ``scan_in[k]`` through the eight tiles and then the engine's own flops to ``scan_out[k]``,
-each about a quarter of the engine's flops (13,536 to 13,546 in the routed engine at
-``LANES`` = 2). Data shifts through a chain without
-inversion. The tile's RTL ties its ``scan_out`` low, and the engine's RTL joins the tiles'
+each about a quarter of the engine's flops (12,810 to 12,820 in the routed engine at
+``LANES`` = 1). Data shifts through a chain without inversion. The tile's RTL ties its ``scan_out`` low, and the engine's RTL joins the tiles'
 chains from ``scan_in`` to ``scan_out``, so the chains exist in full only after
 implementation. In functional operation ``scan_en`` must be held at 0.
