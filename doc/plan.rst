@@ -374,11 +374,35 @@ the scan shift simulation allows for that.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``67781f2``. The specification (this plan and *SUTTON-TCE
-interface*), the reference model, the RTL, the testbenches and their case files, the
-tile's pin order and the outlines of both levels are frozen together with it. Both levels
-were routed and signed off in full from that RTL, and both pass. Line and branch coverage is
-100% at both levels, and the coverage check runs in CI.
+The RTL is frozen again at commit ``14a58e2``, at ``LANES`` = 1. The specification (this
+plan and *SUTTON-TCE interface*), the reference model, the RTL, the testbenches and their
+case files, the tile's pin order and the outlines of both levels (section *Floorplan*) are
+frozen together with it. Both levels were routed and signed off in full from that RTL
+(runs tile-4 and top-7). Line and branch coverage is 100% at both levels, and the coverage
+check runs in CI.
 
 A later RTL change needs a reason from a report, a review or a failing test, and is
-listed here with that reason. None has been made.
+listed here with that reason. The first freeze, at commit ``67781f2`` with ``LANES`` = 2,
+was reopened for these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``df57208``
+     - ``LANES`` = 1 in the lane header, so the block time is 400 cycles and the engine
+       takes one block every 50 cycles
+     - the sizing rule of the specification, applied to the run record *Trial synthesis of
+       the tile at each lane count*, which puts ``LANES`` = 1 nearest the planned size
+   * - ``6964403``
+     - a latency assertion for each tile in the engine's block latency checks, and the
+       testbenches' figures derived from the lane header
+     - DR-12 and DR-14 of *SUTTON-TCE design review*, and the run at ``LANES`` = 1 in which
+       the feeder-timer mutant passed the old reset points
+
+The new lane count called for no RTL timing fix. The trial synthesis estimated -208 ps of
+worst slack, but the placed tile met setup at SS by +12.5 ps with scan flops, clock gates,
+5% OCV and 30 ps of uncertainty, within 5% of the period (run record *Rebuild at one lane a
+tile*).

@@ -49,6 +49,16 @@ overflow or DRC count.
      - 0
      - 45,058, 6,666
      - *Tile clock tree and routing*
+   * - tile-4
+     - ``6964403``, ``LANES`` = 1
+     - final layout and GDS
+     - +36.0 (flow), +44.1 (sign-off)
+     - 0
+     - +4.5 (flow), +6.0 (sign-off) at FF
+     - none (2 gcell edges over the adjusted capacity)
+     - 0
+     - 38,634, 5,852
+     - *Rebuild at one lane a tile*
    * - top-1
      - ``f6f5339``
      - detailed placement
@@ -109,3 +119,13 @@ overflow or DRC count.
      - 0
      - 2,211 um2 of the top's own cells
      - *Top clock tree and routing*, *Sign-off of the routed top*
+   * - top-7
+     - ``6964403``, ``LANES`` = 1, SRAM pair taps
+     - final layout and GDS
+     - +21.3 (flow), +73.9 (sign-off)
+     - 0
+     - +0.6 (flow), +5.4 (sign-off) at FF
+     - none
+     - 0
+     - 2,078 um2 of the top's own cells
+     - *Rebuild at one lane a tile*

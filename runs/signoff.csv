@@ -12,17 +12,17 @@ tce_tile,setup_slack_ns,0.04408
 tce_tile,synth_cells,33816
 tce_tile,timed_endpoints,30639
 tce_tile,wire_length_um,175627
-tce_top,bench_cycles_per_block,32
-tce_top,cell_area_um2,2210.97
-tce_top,core_area_um2,110862
-tce_top,die_area_um2,112309
+tce_top,bench_cycles_per_block,50
+tce_top,cell_area_um2,2077.96
+tce_top,core_area_um2,95004.6
+tce_top,die_area_um2,102772
 tce_top,excepted_endpoints,4
 tce_top,exceptions,3
-tce_top,hold_slack_ns,0.007766
+tce_top,hold_slack_ns,0.005444
 tce_top,max_delays_ns,1
 tce_top,period_ns,1
-tce_top,power_mw,127.176
-tce_top,setup_slack_ns,0.0698
-tce_top,synth_cells,9407
-tce_top,timed_endpoints,19060
-tce_top,wire_length_um,183773
+tce_top,power_mw,110.43
+tce_top,setup_slack_ns,0.073868
+tce_top,synth_cells,9398
+tce_top,timed_endpoints,22368
+tce_top,wire_length_um,169042
