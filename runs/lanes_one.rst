@@ -172,7 +172,24 @@ Scan enable, scan shift and the tile picture
 
 ``scan_en`` is now timed in ``shift`` at both levels, and held by case analysis in ``func``
 only (*Tile constraints*, section *Scan enable*). The tile's ``shift`` mode signed off
-with +7,797.4 ps of setup at SS and +6.0 ps of hold at FF. The tile's scan shift now runs
+with +7,797.4 ps of setup at SS and +6.0 ps of hold at FF. A timing session on each routed
+level in ``shift``, with its extracted parasitics, read the paths from ``scan_en``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Latest arrival, setup slack at SS
+     - Hold slack at FF
+   * - tile-4
+     - 2,261.6 ps (``u_score_gate.u_icg`` test enable), +7,719.6 ps
+     - +11.6 ps (``u_fit.solvers[0].solver.timeline[7]``)
+   * - top-7, its own flops
+     - 2,479.6 ps (``u_record_fifo/storage[12][2]``), +7,836.8 ps
+     - +24.6 ps (``u_record_hop5/out_bits[10]``)
+
+A change of ``scan_en`` thus settles well within one 10 ns shift period. The arrivals count
+from the clock edge and include the port budgets (1,000 ps at the tile, 450 ps at the top). The tile's scan shift now runs
 on its routed netlist, as the top's does: four chains of 1,500, 1,500, 1,500 and 1,499
 flops shifted 6,000 bits without a miss, and a chain file with one line removed stopped the
 run before simulation. The routed tile's picture (``runs/tce_tile_routed.png``) shows its
