@@ -217,6 +217,31 @@ crossing entry now names both modes, and ``--only crossings`` then passed 5 of 5
 figures of both runs are in the table at the top of this record and in the README's table
 of targets. The whole sign-off of both levels from a clean checkout is below.
 
+Clean rebuild with make signoff
+-------------------------------
+
+``make signoff`` ran on a fresh clone of commit ``f9f2c02`` beside the locked limits, with an
+empty home folder, in 109 min 46 s on four threads. It rebuilt both levels from synthesis
+to the same layouts as tile-4 and top-7 (equal ``final.def`` checksums), and every step
+passed:
+
+::
+
+  pass tile_signoff (1730 s)
+  pass top_signoff (4385 s)
+  pass flat_timing (64 s)
+  pass pin_alignment (7 s)
+  pass tile_scan_shift (2 s)
+  pass top_scan_shift (6 s)
+  pass reset_xcheck (1 s)
+  SIGNOFF PASS tce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS tce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  14 passed, 0 failed
+
+The record checks found every figure within 2% of ``runs/signoff.csv``, and the top's
+levels check read the tile's passing report of the same run. The figures of the own checks
+below are those of this run.
+
 Checks of the routed levels
 ---------------------------
 
