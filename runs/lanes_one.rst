@@ -63,9 +63,9 @@ The trial synthesis estimated -208 ps of worst slack at ``LANES`` = 1, on ``u_st
 from the sequencer's row and texel selects and on ``u_fit.setup.scaled`` through the
 ``second_now`` select into the 7x18 multiply. Placement with scan flops, clock gates,
 5% OCV and 30 ps of uncertainty met setup with +13.6 ps in a first placement and +12.5 ps
-in tile-4, within 5% of the period, so no RTL change was made for timing. The estimate
-counts every operand select at its synthesized width and placement resized them. The
-routed tile signed off at +44.1 ps of setup at SS.
+in tile-4, within 5% of the period, so no RTL change was made for timing. The placement's
+repair sized the cells on those paths, and the placed worst paths were not compared with
+the estimate's one by one. The routed tile signed off at +44.1 ps of setup at SS.
 
 Hold and the bus hop
 --------------------
@@ -95,8 +95,7 @@ the row and 43 to the east end, among them bus registers of ``u_feeder/in_w_data
   u_feeder/in_w_data[93]$_DFF_P_ ( 573426 158220 )
 
 Their nets reach only the west end and ``u_tile0``, and the same happened without
-timing-driven placement, so the cause lies in how the placer spreads cells along the
-strip, not in a net. The top's global placement now fences the units of each end between
+timing-driven placement. The cause inside the placer was not found. The top's global placement now fences the units of each end between
 the die edge and the row's channel. A first fence that stayed on through legalization
 pushed the clock tree's buffers out of the ends and put the SRAM clocks 50 to 112 ps behind
 the registers, so the fences now come down after global placement. Placed setup went to
