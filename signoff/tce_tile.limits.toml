@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline frozen with the RTL: 54.432 x 162.000 um, 58% starting utilization, about 1:3
+[[goal]]
+figure = "die_area_um2"
+max = 8818.0

@@ -51,3 +51,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 50.0
+
+# Outline frozen with the RTL: 600.372 x 171.180 um, the tile row and its end zones
+[[goal]]
+figure = "die_area_um2"
+max = 102772.0
