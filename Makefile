@@ -26,7 +26,7 @@ SYNTH_BLACKBOXES := tce_tile
 SYNTH_KEEP_MODULES := tce_stream_writer tce_feeder tce_fifo tce_collector tce_stream_reader tce_reset_sync \
   tce_reset_stage tce_row_hop
 SYNTH_MACRO_LIBS := $(SRAM_LIB)
-OWN_STAGE_SCRIPTS := floorplan pdn global_place scan_stitch cts cts_repair global_route detail_route final
+OWN_STAGE_SCRIPTS := floorplan pdn global_place scan_stitch cts cts_repair global_route detail_route eco final
 # The final GDS takes in the routed tile's layout. The kit has no layout of
 # the SRAM, which stays an empty cell.
 MACRO_GDS := build/tce_tile/final.gds
@@ -59,7 +59,7 @@ all: place
 
 # Stages in order, each with the one before it
 LAYOUT_STAGES := floorplan pdn scan_swap global_place scan_stitch repair detail_place \
-  cts cts_repair global_route detail_route final
+  cts cts_repair global_route detail_route eco final
 previous_floorplan := synth
 previous_pdn := floorplan
 previous_scan_swap := pdn
@@ -71,7 +71,8 @@ previous_cts := detail_place
 previous_cts_repair := cts
 previous_global_route := cts_repair
 previous_detail_route := global_route
-previous_final := detail_route
+previous_eco := detail_route
+previous_final := eco
 
 output_synth := $(BUILD_DIR)/synth.v
 $(foreach stage,$(LAYOUT_STAGES),$(eval output_$(stage) := $(BUILD_DIR)/$(stage).odb))
@@ -123,7 +124,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The stages behind the clock tree also read the scene set-up, the
 # extraction rules and the cells' layouts
-TREE_STAGES := cts_repair global_route detail_route final
+TREE_STAGES := cts_repair global_route detail_route eco final
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -136,6 +137,25 @@ $(foreach stage,cts $(TREE_STAGES),$(eval $(BUILD_DIR)/keys/$(stage).key: privat
   flow/top_clocks.tcl $(filter-out flow/cts.tcl,flow/$(stage).tcl)))
 $(BUILD_DIR)/keys/final.key: private LAYOUT_INPUTS += $(MACRO_GDS)
 endif
+
+# ECO margins and edits, none by default
+# The margins are in ps for setup and hold and in percent of the limit for
+# slew and capacitance. Give them in the environment: the top keeps them from
+# every recipe but its own eco stage, and the tile's make under the top's
+# starts without them, so the tile's layout and views don't change. On make's
+# command line they would reach the tile's make too.
+ECO_VARIABLES := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CHANGES
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_SLEW_MARGIN ?= 0
+ECO_CAP_MARGIN ?= 0
+ECO_CHANGES ?=
+ifeq ($(LEVEL),tce_top)
+unexport $(ECO_VARIABLES)
+endif
+$(foreach variable,$(ECO_VARIABLES),$(eval $(output_eco): private export $(variable) := $($(variable))))
+$(BUILD_DIR)/keys/eco.key: private LAYOUT_WORDS += eco $(foreach variable,$(ECO_VARIABLES),$(variable)=$($(variable)))
+$(BUILD_DIR)/keys/eco.key: private LAYOUT_INPUTS += $(ECO_CHANGES)
 
 # Picture of the placed level
 image: $(BUILD_DIR)/detail_place.png
@@ -194,7 +214,7 @@ TILE_VIEW_SOURCE ?= final
 # The tile's make runs without the top's exported settings, which would
 # otherwise stand in for its own.
 LEVEL_VARIABLES := BUILD_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE HANDOFF_DIR MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
-  MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY
+  MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY $(ECO_VARIABLES)
 ifneq ($(LEVEL),tce_tile)
 .PHONY: tile-views
 tile-views:

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 source flow/scenes.tcl
-load_scenes detail_route
+load_scenes eco
 
 # Fill the rows
 # Fill cells only, no decaps, whose M1 can break spacing to routed wires.
