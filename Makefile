@@ -196,16 +196,28 @@ $(VIEW_FILES) &: $(VIEWS_DIR)/views.key | $(output_$(VIEW_SOURCE)) $(VIEW_SDC)
 	@SDC_FILE=$(VIEW_SDC) FLOW_CORNER=TT $(call layout_cmd,views,views_tt)
 	@ls $(VIEW_FILES)
 
-# Hand-off of a routed level: views, netlist, parasitics and layout
+# Hand-off of a routed level: views, netlists, parasitics, constraints and layout
+# The level has one SPEF, because every extraction of the flow reads the one
+# model of RCX_RULES and the corners differ only in their libraries. The
+# constraints of each mode are written as plain SDC and must give the final
+# stage's worst slacks within 1 ps. The views must be the routed ones.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 export HANDOFF_DIR
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(VIEW_SOURCE),final)
+$(error make handoff takes the routed views: give VIEW_SOURCE=final)
+endif
+endif
 .PHONY: handoff
 handoff: $(output_final) $(VIEW_FILES)
 	@echo "== hand-off $(LEVEL)"
 	@$(call layout_cmd,handoff)
+	@$(call layout_cmd,handoff_sdc)
+	@$(call layout_cmd,handoff_sdc_check)
+	@grep -E "^(scene|func|shift|all)" $(BUILD_DIR)/logs/handoff_sdc_check.log
 	@cp $(VIEW_FILES) $(HANDOFF_DIR)/
 	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
-	@ls $(HANDOFF_DIR)
+	@ls -l $(HANDOFF_DIR)
 
 # The tile's views for the top, brought up to date from TILE_VIEW_SOURCE
 # The top's later stages need the routed tile's views. Give
@@ -300,3 +312,9 @@ ci:
 # Both levels from synthesis to GDS, their sign-off and the project's own checks
 signoff:
 	$(LEVEL_FREE) scripts/signoff.sh
+
+# The same from an empty build, signed off at the release bars, with both
+# hand-off folders and their manifest
+.PHONY: release
+release:
+	$(LEVEL_FREE) scripts/signoff.sh --release

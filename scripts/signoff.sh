@@ -5,7 +5,36 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${NUM_THREADS:-4}
-log_dir=build/signoff_logs
+
+# Pick the run: a working sign-off, or a release with --release
+# A release starts from an empty build and is judged at the release bars,
+# where an open item also fails.
+release=0
+if [ "${1:-}" = "--release" ]; then
+  release=1
+elif [ $# -gt 0 ]; then
+  echo "usage: $0 [--release]" >&2
+  exit 2
+fi
+if [ "$release" -eq 1 ]; then
+  for level_dir in build/tce_tile build/tce_top; do
+    if [ -e "$level_dir" ]; then
+      echo "release refused: $level_dir exists, and a release builds both levels from an empty build." >&2
+      echo "Start from a fresh clone, or move build/tce_tile and build/tce_top aside." >&2
+      exit 1
+    fi
+  done
+  log_dir=build/release/logs
+  rm -f build/release/manifest.txt
+  signoff_options=(--release)
+  tile_out=build/signoff/tile_release
+  top_out=build/signoff/top_release
+else
+  log_dir=build/signoff_logs
+  signoff_options=()
+  tile_out=build/signoff/tile_full
+  top_out=build/signoff/top_full
+fi
 mkdir -p "$log_dir"
 source scripts/steps.sh
 
@@ -13,7 +42,7 @@ source scripts/steps.sh
 step tile_route make --no-print-directory route LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_routed_checks make --no-print-directory check-routed LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_handoff make --no-print-directory handoff LEVEL=tce_tile VIEW_SOURCE=final NUM_THREADS="$threads"
-step tile_signoff signoff run signoff/tce_tile.toml -j "$threads" --out build/signoff/tile_full
+step tile_signoff signoff run signoff/tce_tile.toml ${signoff_options[@]+"${signoff_options[@]}"} -j "$threads" --out "$tile_out"
 
 # Build the top on the routed tile and sign it off
 # The sign-off configuration carries the bump feed points that the top's
@@ -22,7 +51,7 @@ step top_route make --no-print-directory route LEVEL=tce_top NUM_THREADS="$threa
 step top_routed_checks make --no-print-directory check-routed LEVEL=tce_top NUM_THREADS="$threads"
 step top_handoff make --no-print-directory handoff LEVEL=tce_top VIEW_SOURCE=final NUM_THREADS="$threads"
 step top_bumps cmp build/tce_top/reports/bumps.toml signoff/tce_top.bumps.toml
-step top_signoff signoff run signoff/tce_top.toml -j "$threads" --out build/signoff/top_full
+step top_signoff signoff run signoff/tce_top.toml ${signoff_options[@]+"${signoff_options[@]}"} -j "$threads" --out "$top_out"
 
 # Run the project's own checks on the routed levels
 step flat_timing make --no-print-directory flat-timing NUM_THREADS="$threads"
@@ -30,6 +59,15 @@ step pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top ALIGN_S
 step tile_scan_shift make --no-print-directory scan-shift LEVEL=tce_tile NUM_THREADS="$threads"
 step top_scan_shift make --no-print-directory scan-shift LEVEL=tce_top
 step reset_xcheck make --no-print-directory reset-xcheck
+
+# List the hand-off files of a release with their sizes and checksums
+if [ "$release" -eq 1 ]; then
+  step manifest python3 scripts/manifest.py build/release/manifest.txt \
+    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff
+  if [ -f build/release/manifest.txt ]; then
+    cat build/release/manifest.txt
+  fi
+fi
 
 # Print both verdicts and the count of steps
 # Only a pass of both levels is signed off; an open verdict still fails here.

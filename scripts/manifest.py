@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off files of both levels"""
+
+import hashlib
+import pathlib
+import sys
+
+# Files that every level hands off, after the level's name
+HANDOFF_SUFFIXES = [
+    ".gds", ".lef", "_ss.lib", "_ff.lib", "_tt.lib", ".v", ".lvs.v", ".spef", "_func.sdc", "_shift.sdc",
+]
+
+
+def checksum(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def main():
+    if len(sys.argv) < 3 or not all("=" in argument for argument in sys.argv[2:]):
+        sys.exit("usage: manifest.py OUTPUT LEVEL=FOLDER ...")
+    output = pathlib.Path(sys.argv[1])
+    rows = []
+    missing = []
+    for argument in sys.argv[2:]:
+        level, folder = argument.split("=", 1)
+        folder = pathlib.Path(folder)
+        print(f"reading {folder} for {level}")
+        if not folder.is_dir():
+            missing.append(f"{folder} (no folder)")
+            continue
+        for suffix in HANDOFF_SUFFIXES:
+            path = folder / f"{level}{suffix}"
+            if not path.is_file() or path.stat().st_size == 0:
+                missing.append(str(path))
+        for path in sorted(folder.iterdir()):
+            if path.is_file():
+                rows.append((f"{level}/{path.name}", path.stat().st_size, checksum(path)))
+
+    # Write no manifest where a hand-off file is missing or empty
+    if missing:
+        for name in missing:
+            print(f"FAIL missing or empty: {name}")
+        output.unlink(missing_ok=True)
+        sys.exit(1)
+
+    output.parent.mkdir(parents=True, exist_ok=True)
+    width = max(len(name) for name, _, _ in rows)
+    with open(output, "w") as stream:
+        stream.write(f"{'file':<{width}}  {'bytes':>10}  sha256\n")
+        for name, size, digest in rows:
+            stream.write(f"{name:<{width}}  {size:>10}  {digest}\n")
+    print(f"wrote {output}, {len(rows)} files")
+
+
+if __name__ == "__main__":
+    main()
