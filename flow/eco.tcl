@@ -211,6 +211,11 @@ if {[llength [concat $added $resized $moved $removed $reroute]] == 0} {
   file copy -force $build/detail_route.odb $build/eco.odb
   file copy -force $build/detail_route.def $build/eco.def
   file copy -force $build/reports/detail_route.drc.rpt $build/reports/eco.drc.rpt
+  # Date the copies now, because the copy keeps the routed files' times and
+  # make would then find the stage out of date on every run
+  foreach file [list $build/eco.odb $build/eco.def $build/reports/eco.drc.rpt] {
+    file mtime $file [clock seconds]
+  }
   set after $before
   puts "eco: no change, saved eco as a copy of detail_route"
 } else {
