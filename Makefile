@@ -259,10 +259,10 @@ early: $(output_$(EARLY_STAGE))
 clean-level:
 	rm -rf $(BUILD_DIR)
 
-# Placed checks against the floorplan and scan plan
+# Placed checks against the floorplan and scan plan, at either level
 check: $(output_detail_place)
 	@$(call layout_cmd,check_placed)
-	@grep -E "^(pass|FAIL|  |all)" $(BUILD_DIR)/logs/check_placed.log
+	@grep -E "^(pass|FAIL|n/a|  |all)" $(BUILD_DIR)/logs/check_placed.log
 
 # Routed checks of a level, the top's across the hierarchy too
 BLOCK_CELL_RECORDS := $(if $(filter tce_top,$(LEVEL)),tce_tile build/tce_tile/reports/routed_cells.txt)

@@ -16,6 +16,12 @@ proc check {name faults} {
     puts "pass $name"
   }
 }
+
+# Say what a level does not check, and why, so that nothing is skipped unseen
+proc not_checked {name reason} {
+  puts "n/a  $name: $reason"
+}
+
 proc um {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }

@@ -124,11 +124,15 @@ close $record
 puts "fixed $fixed cells of the control units in the strip"
 
 # Fence the units of each end between the die edge and the row's channel
-# Without a fence the placer let about 200 cells of the feeder drift east
-# along the strip, some to the east end, and their bus registers then
-# missed setup by up to 5 ns. The fences are taken down after global
-# placement, because legalization would push every cell outside the units,
-# the clock tree's and the repairs' buffers among them, out of a fence.
+# The tiles cover the core above the strip but for their narrow channels,
+# and u_tile0's west pins sit on the row's west edge. Unfenced, the
+# feeder's cells that drive those pins pile up against that edge, and the
+# density force then pushes about 200 of them east over the tiles, some to
+# the east end, where their bus registers miss setup by up to 5 ns. Taking
+# the scan and clock nets out of the placer's view does not stop it. The
+# fences are taken down after global placement, because legalization would
+# push every cell outside the units, the clock tree's and the repairs'
+# buffers among them, out of a fence.
 set die [$block getDieArea]
 set fences {}
 set channel [expr {round($tile_channel * $dbu)}]

@@ -95,12 +95,101 @@ the row and 43 to the east end, among them bus registers of ``u_feeder/in_w_data
   u_feeder/in_w_data[93]$_DFF_P_ ( 573426 158220 )
 
 Their nets reach only the west end and ``u_tile0``, and the same happened without
-timing-driven placement. The cause inside the placer was not found. The top's global placement now fences the units of each end between
-the die edge and the row's channel. A first fence that stayed on through legalization
-pushed the clock tree's buffers out of the ends and put the SRAM clocks 50 to 112 ps behind
-the registers, so the fences now come down after global placement. Placed setup went to
-+90.9 ps and the routed top to +33.6 ps setup and +1.3 ps hold in the flow, and to
-+21.3 ps and +0.6 ps with the SRAM taps below (top-7).
+timing-driven placement. The top's global placement now fences the units of each end between
+the die edge and the row's channel.
+
+The cause lies in the placer's density term, not in a net. Global placement was run again
+without the fence on a copy of top-7's ``scan_swap`` database, once for each variant below
+(placement trials in ``build/h5``). The tiles cover the core above the strip for about
+490 um, but for the 7.8 um channels, and ``u_tile0``'s west pins sit on the row's west
+edge. The feeder's bus registers and the inverters that drive those pins are pulled against
+that edge and partly onto ``u_tile0``. As the weight of density grows, the cells lying over
+a tile are pushed off it, and some travel east over the tiles until they find free room in
+a channel, the strip or the east end. The placement blockages in the channels play no part,
+because the unfenced run without its nine hard blockages gave the same counts and the same
+worst slack. The unfenced timing-driven run reproduces the drift (205 west-end cells
+outside the west end: 157 over the row, 6 in the strip and 42 at the east end), and 181 of
+the 205 are on a net to ``u_tile0``. ``u_feeder/in_w_data[93]`` lands at x = 578.7 um with
+these nets::
+
+  CLK=clk (3291 pins, x 19-581)      SE=scan_en (3285 pins, x 22-579)
+  D=u_feeder/_1638_ (2 pins, x 35-578)
+  QN=SI=u_feeder/_0262_ (3 pins, x 578-579, its own SI and the inverter to u_tile0)
+
+Stopping the same placement at higher overflows shows the cells gather in the 7.8 um gap
+in front of ``u_tile0`` first and cross the tiles only at the end:
+
+.. list-table:: West-end cells during the unfenced timing-driven placement
+   :header-rows: 1
+
+   * - Overflow at the stop
+     - 0.30
+     - 0.15
+     - 0.08
+     - 0.02 (full run)
+   * - In the gap in front of ``u_tile0``
+     - 216
+     - 133
+     - 108
+     - 7
+   * - Over ``u_tile0``, over ``u_tile1`` to ``u_tile7``
+     - 5, 0
+     - 42, 0
+     - 55, 4
+     - 67, 68
+   * - Outside the west end in all
+     - 221
+     - 175
+     - 171
+     - 205
+
+A tie cell that drives the 130 tied inputs of ``u_tile0`` (``res_w_data``, ``res_w_valid``),
+all at x = 63.7 um, ended at x = 279.9 um, which no wire length can explain. The scan nets,
+the clock and the reset are not the cause. Until the stitch the scan flops' SE pins are on
+``scan_en`` (3,285 pins across the die) and their SI pins on their own QN. ``scan_en`` and
+``clk`` (3,291 pins) are both in the placer's view, but taking the 3,276 SE pins, and the
+clock pins as well, off during placement left the drift as it was. Taking ``u_tile0``'s 533
+signal pins off instead cut it to about a quarter, and taking the west reset net off as
+well did not cut it further:
+
+.. list-table:: West-end cells outside the west end after global placement
+   :header-rows: 1
+
+   * - Variant
+     - Timing-driven
+     - Not timing-driven
+   * - Fence, as the flow
+     - 0 (WNS -2,024.7 ps, as top-7)
+     - not run
+   * - No fence
+     - 205 (WNS -4,970.9 ps)
+     - 259
+   * - No fence, SE pins off ``scan_en``
+     - 209
+     - 273
+   * - No fence, SE and clock pins off
+     - not run
+     - 287
+   * - No fence, ``u_tile0``'s signal pins off
+     - 63
+     - 66
+   * - No fence, ``u_tile0``'s signal pins and the west reset net off
+     - 65
+     - 82
+
+The 63 that remain are mostly the feeder's strip counters (``issued_strips``,
+``returned_strips``), which were not traced further. The fence stays, because it keeps the
+units west of the gap in front of ``u_tile0``, so they never reach the tiles. Nothing in
+the flow can take ``u_tile0``'s pins out of the placer's view without hiding the bus's own
+wire length, and no unfenced run was taken on to detailed placement. The tie cell is
+outside the fenced units and still drifts to x = 214.1 um with the fence, but detailed
+placement of top-7 puts it at x = 36.4 um in the west end.
+
+A first fence that stayed on through legalization pushed the clock tree's buffers out of
+the ends and put the SRAM clocks 50 to 112 ps behind the registers, so the fences now come
+down after global placement. Placed setup went to +90.9 ps and the routed top to +33.6 ps
+setup and +1.3 ps hold in the flow, and to +21.3 ps and +0.6 ps with the SRAM taps below
+(top-7).
 
 SRAM clocks
 -----------

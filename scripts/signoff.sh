@@ -40,6 +40,7 @@ source scripts/steps.sh
 
 # Build the tile to GDS, write its views and sign it off
 step tile_route make --no-print-directory route LEVEL=tce_tile NUM_THREADS="$threads"
+step tile_placed_checks make --no-print-directory check LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_routed_checks make --no-print-directory check-routed LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_handoff make --no-print-directory handoff LEVEL=tce_tile VIEW_SOURCE=final NUM_THREADS="$threads"
 step tile_signoff signoff run signoff/tce_tile.toml ${signoff_options[@]+"${signoff_options[@]}"} -j "$threads" --out "$tile_out"
@@ -48,6 +49,7 @@ step tile_signoff signoff run signoff/tce_tile.toml ${signoff_options[@]+"${sign
 # The sign-off configuration carries the bump feed points that the top's
 # power grid stage writes, so both must agree.
 step top_route make --no-print-directory route LEVEL=tce_top NUM_THREADS="$threads"
+step top_placed_checks make --no-print-directory check LEVEL=tce_top NUM_THREADS="$threads"
 step top_routed_checks make --no-print-directory check-routed LEVEL=tce_top NUM_THREADS="$threads"
 step top_handoff make --no-print-directory handoff LEVEL=tce_top VIEW_SOURCE=final NUM_THREADS="$threads"
 step top_bumps cmp build/tce_top/reports/bumps.toml signoff/tce_top.bumps.toml
