@@ -135,7 +135,9 @@ candidate's refit solve overlaps the other candidates' passes. All figures follo
      - ``FRONT_CYCLES``
      - ``FIT_CYCLES``
      - ``RESULT_CYCLE``
-     - Limit
+     - Block time less one
+     - Latency limit less 16
+     - ``RESULT_LIMIT``
      - Legal
    * - 1
      - 400
@@ -143,12 +145,16 @@ candidate's refit solve overlaps the other candidates' passes. All figures follo
      - 260
      - 330
      - 399
+     - 409
+     - 399
      - yes
    * - 2
      - 256
      - 69
      - 164
      - 234
+     - 255
+     - 256
      - 250
      - yes
    * - 3
@@ -156,6 +162,8 @@ candidate's refit solve overlaps the other candidates' passes. All figures follo
      - 69
      - 162
      - 232
+     - 191
+     - 188
      - 188
      - no
    * - 4
@@ -163,13 +171,22 @@ candidate's refit solve overlaps the other candidates' passes. All figures follo
      - 69
      - 160
      - 230
+     - 159
+     - 154
      - 154
      - no
 
-The limit is the architecture's result step, and at ``LANES`` = 1 also the block time less
-one cycle, because the result must enter the result register before the next block
-starts. ``LANES`` 3 and 4 elaborate and encode correctly, but their schedules are longer
-than their rows allow, so they are not legal. The engine is built at ``LANES`` = 1.
+Two rules bound the result step, and ``RESULT_LIMIT`` is the smaller of their bounds. First,
+the next block's fourth row may arrive at cycle ``BLOCK_CYCLES``, when the halves of the
+block buffer swap and the schedule starts again, so the result must enter the result
+register by the block time less one. Second, the latency is 16 + ``RESULT_CYCLE`` for every
+tile (section *Latency*), and the requirements allow 272 cycles at a block time of 256,
+scaled with the block time, so the result step may be at most that scaled limit less 16. At
+``LANES`` = 2 the architecture's 250 lies below both and is kept, which leaves 6 cycles of
+margin. The RTL's lane header holds ``RESULT_LIMIT``, and the testbenches, the sequencer
+test and the engine's latency assertion all take it from there. ``LANES`` 3 and 4 elaborate
+and encode correctly, but their schedules are longer than their rows allow, so they are not
+legal. The engine is built at ``LANES`` = 1.
 
 Latency
 -------
@@ -202,8 +219,9 @@ read to the edge at which an output SRAM samples its write.
      -
      - 16 + ``RESULT_CYCLE``
 
-At ``LANES`` = 1 the total is 16 + 330 = 346 cycles, against the limit of 425 cycles given in
-*SUTTON-TCE interface*, section *Throughput and latency*.
+At ``LANES`` = 1 the total is 16 + 330 = 346 cycles. The engine's latency assertion allows
+16 + ``RESULT_LIMIT`` = 415 cycles, which lies inside the 425 cycles that the requirements give
+at a block time of 400 (*SUTTON-TCE interface*, section *Throughput and latency*).
 
 Planned size
 ------------
@@ -401,6 +419,13 @@ was reopened for these changes:
        testbenches' figures derived from the lane header
      - DR-12 and DR-14 of *SUTTON-TCE design review*, and the run at ``LANES`` = 1 in which
        the feeder-timer mutant passed the old reset points
+   * - release 1.0
+     - ``RESULT_LIMIT`` = 399 at ``LANES`` = 1 in the lane header, the smaller of the two
+       bounds in section *Tile schedule*, with the tile bench and the sequencer test taking
+       it from the header. It feeds only the testbenches and the latency assertion, and the
+       synthesized netlists are unchanged.
+     - a review of ``da2bf24``, which found the plan's limit of 399, the header's 409 and
+       the assertion's 425 in disagreement
 
 The new lane count called for no RTL timing fix. The trial synthesis estimated -208 ps of
 worst slack, but the placed tile met setup at SS by +12.5 ps with scan flops, clock gates,

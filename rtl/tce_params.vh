@@ -12,8 +12,8 @@ localparam integer BLOCK_CYCLES = (LANES == 1) ? 400 :
                                   (LANES == 2) ? 256 :
                                   (LANES == 3) ? 192 : 160;
 
-// Latest schedule step at which the result register may load
-localparam integer RESULT_LIMIT = (LANES == 1) ? 409 :
+// Latest result step, within both the block time and the scaled latency limit
+localparam integer RESULT_LIMIT = (LANES == 1) ? 399 :
                                   (LANES == 2) ? 250 :
                                   (LANES == 3) ? 188 : 154;
 

@@ -6,9 +6,11 @@ module tce_tile_tb;
 
   `include "tce_params.vh"
 
-  // Result step and its limit from the plan's schedule table
+  // Result step of the plan's schedule table
   localparam integer PLAN_RESULT_CYCLE = (LANES == 1) ? 330 : (LANES == 2) ? 234 : (LANES == 3) ? 232 : 230;
-  localparam integer PLAN_RESULT_LIMIT = (LANES == 1) ? 399 : (LANES == 2) ? 250 : (LANES == 3) ? 188 : 154;
+
+  // Latency limit of the requirements at a 256-cycle block time, scaled to this block time
+  localparam integer LATENCY_LIMIT = 272 * BLOCK_CYCLES / 256;
 
   localparam integer MAX_BLOCKS = 1024;
   localparam integer MAX_PENDING = 8;
@@ -176,9 +178,9 @@ module tce_tile_tb;
         if (res_e_valid === 1'b1 && !last_res_valid) begin
           result_cycle = edge_number - pending_start[0];
           $display("FIGURE result_cycle %0d", result_cycle);
-          check(result_cycle == PLAN_RESULT_CYCLE && result_cycle <= PLAN_RESULT_LIMIT,
+          check(result_cycle == PLAN_RESULT_CYCLE && result_cycle <= RESULT_LIMIT,
                 $sformatf("result cycle %0d, planned %0d, limit %0d", result_cycle, PLAN_RESULT_CYCLE,
-                          PLAN_RESULT_LIMIT));
+                          RESULT_LIMIT));
           due = 0;
         end else if (edge_number - pending_start[0] >= BLOCK_CYCLES) begin
           report_error($sformatf("no result within %0d cycles of block %0d", BLOCK_CYCLES, pending_block[0]));
@@ -407,11 +409,13 @@ module tce_tile_tb;
     res_w_data = '0;
 
     $display("test %s seed %0d period %.3f ns, %0d blocks, LANES %0d, block time %0d, result step %0d, limit %0d",
-             test_name, seed, period_ns, block_count, LANES, BLOCK_CYCLES, PLAN_RESULT_CYCLE, PLAN_RESULT_LIMIT);
+             test_name, seed, period_ns, block_count, LANES, BLOCK_CYCLES, PLAN_RESULT_CYCLE, RESULT_LIMIT);
     check(block_count > 0, $sformatf("%0d blocks read", block_count));
-    check(BLOCK_CYCLES == (LANES == 1 ? 400 : LANES == 2 ? 256 : LANES == 3 ? 192 : 160)
-          && (RESULT_LIMIT < BLOCK_CYCLES - 1 ? RESULT_LIMIT : BLOCK_CYCLES - 1) == PLAN_RESULT_LIMIT,
-          "block time and result limit match the lane count");
+    check(BLOCK_CYCLES == (LANES == 1 ? 400 : LANES == 2 ? 256 : LANES == 3 ? 192 : 160),
+          "block time matches the lane count");
+    check(RESULT_LIMIT <= BLOCK_CYCLES - 1 && 16 + RESULT_LIMIT <= LATENCY_LIMIT,
+          $sformatf("result limit %0d within the block time less one (%0d) and the latency limit less 16 (%0d)",
+                    RESULT_LIMIT, BLOCK_CYCLES - 1, LATENCY_LIMIT - 16));
 
     // Power up
     #(period_ns * 0.3);

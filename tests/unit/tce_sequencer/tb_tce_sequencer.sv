@@ -5,7 +5,6 @@ module tb_tce_sequencer;
 `include "tce_params.vh"
 `include "tce_schedule.vh"
 
-  localparam integer LIMIT = (RESULT_LIMIT < BLOCK_CYCLES - 1) ? RESULT_LIMIT : BLOCK_CYCLES - 1;
   localparam integer FRONT_LIMIT = (LANES == 1) ? 110 : (LANES == 2) ? 72 : FRONT_CYCLES;
 
   reg                  clk = 1'b0;
@@ -78,7 +77,7 @@ module tb_tce_sequencer;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     $display("LANES=%0d: front %0d, fit %0d, result step %0d, block time %0d, limit %0d",
-             LANES, FRONT_CYCLES, FIT_CYCLES, RESULT_CYCLE, BLOCK_CYCLES, LIMIT);
+             LANES, FRONT_CYCLES, FIT_CYCLES, RESULT_CYCLE, BLOCK_CYCLES, RESULT_LIMIT);
 
     // Measure one block after a long gap, then blocks back to back at the block time if it fits
     legal = 1'b1;
@@ -90,7 +89,7 @@ module tb_tce_sequencer;
       if (result_cycle != RESULT_CYCLE) fail("result off the schedule");
       if (fit_first != FRONT_CYCLES || fit_last != FRONT_CYCLES + FIT_CYCLES) fail("fit clock window");
       if (result_cycle != FRONT_CYCLES + FIT_CYCLES + 1) fail("result not one cycle after the fit");
-      legal = result_cycle <= LIMIT && length <= BLOCK_CYCLES && start_cycle <= FRONT_LIMIT;
+      legal = result_cycle <= RESULT_LIMIT && length <= BLOCK_CYCLES && start_cycle <= FRONT_LIMIT;
     end
 
     if (errors != 0) begin
@@ -98,14 +97,14 @@ module tb_tce_sequencer;
       $fatal(1, "schedule test failed");
     end
     if (legal) begin
-      $display("LANES=%0d legal: result at %0d, limit %0d", LANES, result_cycle, LIMIT);
+      $display("LANES=%0d legal: result at %0d, limit %0d", LANES, result_cycle, RESULT_LIMIT);
     end else if (LANES <= 2) begin
       $display("LANES=%0d illegal: result at %0d, limit %0d, front %0d, front limit %0d",
-               LANES, result_cycle, LIMIT, start_cycle, FRONT_LIMIT);
+               LANES, result_cycle, RESULT_LIMIT, start_cycle, FRONT_LIMIT);
       $display("0 passed, 1 failed");
       $fatal(1, "schedule test failed");
     end else begin
-      $display("LANES=%0d illegal: result at %0d, limit %0d", LANES, result_cycle, LIMIT);
+      $display("LANES=%0d illegal: result at %0d, limit %0d", LANES, result_cycle, RESULT_LIMIT);
     end
     $display("1 passed, 0 failed");
     $finish;
