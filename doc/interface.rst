@@ -248,9 +248,11 @@ The latency of a block is counted from the rising edge at which ``u_in_ram0`` sa
 read of the block's row 0 to the rising edge at which an output SRAM samples the write of
 its encoded block. It is 16 + ``RESULT_CYCLE`` cycles for every block and every tile,
 where ``RESULT_CYCLE`` is the tile's result step given in *SUTTON-TCE plan*, section
-*Tile schedule*. At ``LANES`` = 1 this is 346 cycles. The limit is 16 + ``RESULT_LIMIT``
-cycles, where ``RESULT_LIMIT`` is the latest result step in the RTL's header, so 425 cycles at
-``LANES`` = 1.
+*Tile schedule*. At ``LANES`` = 1 this is 346 cycles. The requirements allow 272 cycles at a
+block time of 256 cycles, scaled with the block time, which is 425 cycles at ``LANES`` = 1.
+The engine's latency assertion checks 16 + ``RESULT_LIMIT`` cycles, where ``RESULT_LIMIT`` is
+the latest result step in the RTL's header (399 at ``LANES`` = 1), so it checks 415 cycles,
+which lies inside the 425.
 
 Reset
 -----
@@ -286,6 +288,57 @@ No transfer completes on either stream while the logic behind it is in reset.
 A reset in the middle of traffic discards every beat accepted before it and every block
 not yet sent. The SRAM contents are not cleared and are never read before they are
 written again. After reset the engine behaves exactly as after power-up.
+
+Requests that meet
+------------------
+
+The engine resolves every pair of requests that can meet on one SRAM word, one SRAM or one
+handshake by itself, and none of them loses, repeats or reorders a beat or a block. The
+table gives the outcome of each pair. Where two requests have no order between them, the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A feeder read and a stream write of the same input ring word
+     - They never meet on one word. The engine reads a word only after the beat for it has
+       been written, and writes a word again only after its block has been read. When a read
+       and a write want the same input SRAM in one cycle, the read goes first and the beat
+       waits in a two-entry buffer in front of the write ports. ``s_axis_tready`` may then
+       be low for a cycle, which costs no beat.
+   * - A configuration packet while earlier strips are being encoded
+     - The packet is accepted as usual. Every strip whose first texel beat came before it
+       keeps its own configuration, and the packet applies from the next first texel beat,
+       as section *Configuration packets* gives.
+   * - A configuration packet while ``s_axis_tready`` is low, with the rings full or 32
+       strips held
+     - The packet waits like a texel beat and is accepted when ``s_axis_tready`` rises.
+       Between strips with the rings full, it therefore waits until the engine has read the
+       block that frees the first ring word of the next strip. It applies as above.
+   * - A collector write and a stream reader read of the output buffer in one cycle
+     - The write goes first, because the result bus cannot stall, and the read of that SRAM
+       waits a cycle. A block is read only after it has been written, and each block is
+       read once.
+   * - A result arriving while the output buffer is full
+     - This cannot happen. The engine starts a block only while fewer than 512 blocks are
+       encoded, being encoded or waiting to be sent, so a write never finds its word still
+       waiting to be sent.
+   * - ``m_axis_tready`` low for longer than the buffers hold
+     - The engine fills the output buffer and the input rings as section *Flow control and
+       capacity* gives, and then holds ``s_axis_tready`` low for as long as
+       ``m_axis_tready`` stays low. Once ``m_axis_tready`` rises, every block comes out in
+       input order, and ``s_axis_tready`` rises again once blocks have left and their ring
+       words are free.
+   * - ``rst_n`` falling during traffic
+     - The reset wins over every request. The engine discards every beat and packet
+       accepted before it and every block not yet sent, as section *Reset* gives. A block
+       that waits on ``m_axis`` is withdrawn with ``m_axis_tvalid`` low and is never
+       transferred. After the reset, the engine writes every SRAM word again before it
+       reads it.
+   * - ``s_axis`` and ``m_axis`` transfers at the same edge
+     - The two streams are independent, and their order is free.
 
 Tile ports
 ----------

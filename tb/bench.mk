@@ -18,7 +18,7 @@ BENCH_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv)) $(BENCH_MODELS)
 BENCH_INCLUDES ?= -Irtl
 
 # The engine bench also takes the row-0 read probe, which looks inside the engine
-BENCH_TOP_PROBES ?= tb/tce_read_probe.sv
+BENCH_TOP_PROBES ?= tb/tce_read_probe.sv tb/tce_ram_probe.sv
 
 # Build with unknown values left in place, so that a run can start the registers at random
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

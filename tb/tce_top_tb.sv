@@ -19,9 +19,13 @@ module tce_top_tb;
   localparam integer TIMED = 16;
   localparam integer ROUND_RESET = 32;
   localparam integer INPUT_GAP = 64;
+  localparam integer SOURCE_GAPS = 128;
 
   // Result step of the plan's schedule table, which the header must match
   localparam integer PLAN_RESULT_CYCLE = (LANES == 1) ? 330 : (LANES == 2) ? 234 : (LANES == 3) ? 232 : 230;
+
+  // Latency limit of the requirements at a 256-cycle block time, scaled to this block time
+  localparam integer LATENCY_LIMIT = 272 * BLOCK_CYCLES / 256;
 
   // Input quiet time that ends a stall, longer than any gap between narrow strips
   // A tile takes a new block at most one block time after its last, so four block times is ample.
@@ -124,6 +128,17 @@ module tce_top_tb;
   integer ready_percent;
   bit stall_output;
   bit force_valid;
+  bit gap_source;
+
+  // Configuration packets against the engine's state, and the input side under a stall
+  integer next_width;
+  integer strip_width;
+  integer strip_texels;
+  integer input_blocks;
+  integer packets_taken;
+  integer packets_in_traffic;
+  integer packet_wait_edges;
+  integer ready_edges_since_beat;
 
   // Reset tracking, counted in rising edges
   integer low_edges;
@@ -136,6 +151,7 @@ module tce_top_tb;
 
   // Values seen at the sample point before each edge
   bit sample_s_valid;
+  bit sample_s_user;
   bit sample_s_ready;
   bit sample_m_valid;
   bit sample_m_ready;
@@ -182,6 +198,27 @@ module tce_top_tb;
   function automatic integer segment_blocks();
     return block_pointer - segment_block_start;
   endfunction
+
+  // Count the blocks whose four rows are all in, from the widths of the packets taken
+  // A packet taken while earlier blocks are still in the engine must not change them.
+  task automatic track_strip(logic [131:0] beat);
+    if (beat[128]) begin
+      packets_taken = packets_taken + 1;
+      if (input_blocks > block_pointer) begin
+        packets_in_traffic = packets_in_traffic + 1;
+      end
+      next_width = beat[14:8] == 7'd0 ? 128 : integer'(beat[14:8]);
+    end else begin
+      if (strip_texels == 0) begin
+        strip_width = next_width;
+      end
+      strip_texels = strip_texels + 1;
+      if (strip_texels == 4 * strip_width) begin
+        input_blocks = input_blocks + strip_width;
+        strip_texels = 0;
+      end
+    end
+  endtask
 
   task automatic report_error(string message);
     failed = failed + 1;
@@ -258,8 +295,14 @@ module tce_top_tb;
     s_fire = sample_s_valid && sample_s_ready;
     m_fire = sample_m_valid && sample_m_ready;
 
+    if (sample_s_ready) begin
+      ready_edges_since_beat = ready_edges_since_beat + 1;
+    end
+
     // Book an input beat
     if (s_fire && !discard) begin
+      track_strip(beat_mem[beat_pointer]);
+      ready_edges_since_beat = 0;
       if (first_beat_pending) begin
         $display("cycle %0d: first beat after reset %0d taken at edge %0d after rst_n rose",
                  cycle, reset_number, high_edges);
@@ -352,12 +395,16 @@ module tce_top_tb;
 
     #(period_ns / 4.0);
     sample_s_valid = s_axis_tvalid;
+    sample_s_user = s_axis_tuser;
     sample_s_ready = s_axis_tready;
     sample_m_valid = m_axis_tvalid;
     sample_m_ready = m_axis_tready;
     sample_m_word = {m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata};
 
     if (reset_seen && rst_n === 1'b1 && high_edges > RESET_RISE_EDGES) begin
+      if (s_axis_tvalid && s_axis_tuser && s_axis_tready === 1'b0) begin
+        packet_wait_edges = packet_wait_edges + 1;
+      end
       if ($isunknown(s_axis_tready) || $isunknown(m_axis_tvalid)) begin
         report_error("s_axis_tready or m_axis_tvalid unknown after reset");
       end
@@ -399,6 +446,9 @@ module tce_top_tb;
     rst_n = 1'b1;
     block_pointer = segment_field(next_segment, 2);
     block_limit = block_pointer;
+    input_blocks = block_pointer;
+    next_width = 128;
+    strip_texels = 0;
     first_beat_pending = 1'b1;
     stall_output = 1'b0;
     last_activity_cycle = cycle;
@@ -489,6 +539,9 @@ module tce_top_tb;
       valid_percent = 70 + 10 * random_below(MODES, 4);
       ready_percent = 70 + 10 * random_below(MODES, 4);
     end
+    if (gap_source) begin
+      valid_percent = 50;
+    end
   endtask
 
   // Change the handshake odds now and then in the random runs
@@ -511,6 +564,7 @@ module tce_top_tb;
     integer flags;
     integer trigger;
     integer delay;
+    integer waits_before;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -568,11 +622,21 @@ module tce_top_tb;
     window_errors = 0;
     first_beat_pending = 1'b0;
     stall_output = 1'b0;
+    gap_source = 1'b0;
+    next_width = 128;
+    strip_width = 128;
+    strip_texels = 0;
+    input_blocks = 0;
+    packets_taken = 0;
+    packets_in_traffic = 0;
+    packet_wait_edges = 0;
+    ready_edges_since_beat = 0;
     waiting_block = 1'b0;
     draining = 1'b0;
     drain_start = 0;
     drain_blocks = 0;
     sample_s_valid = 1'b0;
+    sample_s_user = 1'b0;
     sample_s_ready = 1'b0;
     sample_m_valid = 1'b0;
     sample_m_ready = 1'b0;
@@ -592,9 +656,10 @@ module tce_top_tb;
     check(segment_count > 0, $sformatf("%0d segments read from %s", segment_count, case_folder));
     check(BLOCK_CYCLES == (LANES == 1 ? 400 : LANES == 2 ? 256 : LANES == 3 ? 192 : 160),
           "block time matches the lane count");
-    check(RESULT_CYCLE == PLAN_RESULT_CYCLE && RESULT_CYCLE <= RESULT_LIMIT,
-          $sformatf("result step %0d as planned, block latency %0d, limit %0d", RESULT_CYCLE, 16 + RESULT_CYCLE,
-                    16 + RESULT_LIMIT));
+    check(RESULT_CYCLE == PLAN_RESULT_CYCLE && RESULT_CYCLE <= RESULT_LIMIT
+          && RESULT_LIMIT <= BLOCK_CYCLES - 1 && 16 + RESULT_LIMIT <= LATENCY_LIMIT,
+          $sformatf("result step %0d as planned, block latency %0d, checked limit %0d, required limit %0d",
+                    RESULT_CYCLE, 16 + RESULT_CYCLE, 16 + RESULT_LIMIT, LATENCY_LIMIT));
 
     // Power up through a reset, offering the first beat throughout
     #(period_ns * 0.3);
@@ -622,11 +687,17 @@ module tce_top_tb;
       end
 
       force_valid = 1'b0;
+      // Offer the beats of a gapped segment in half the cycles, so that a rise of s_axis_tready shows
+      if ((flags & SOURCE_GAPS) != 0) begin
+        gap_source = 1'b1;
+        valid_percent = 50;
+      end
       beat_limit = segment_field(segment, 0) + segment_field(segment, 1);
       block_limit = segment_field(segment, 2) + segment_field(segment, 3);
 
       if ((flags & START_STALL) != 0) begin
         last_beat_cycle = cycle;
+        waits_before = packet_wait_edges;
         wait_quiet_input();
         if (segment_field(segment, 7) != 0) begin
           check(segment_beats() == segment_field(segment, 7),
@@ -634,6 +705,18 @@ module tce_top_tb;
                           segment, segment_beats(), segment_field(segment, 7)));
         end else begin
           $display("cycle %0d: %0d beats taken with m_axis_tready low", cycle, segment_beats());
+        end
+        if (beat_pointer < beat_limit) begin
+          check(ready_edges_since_beat == 0,
+                $sformatf("segment %0d: s_axis_tready low for the %0d cycles since the last beat taken, high at %0d edges",
+                          segment, cycle - last_beat_cycle, ready_edges_since_beat));
+        end
+
+        // The gapped stall ends between strips, where the next strip's packet must wait
+        if ((flags & SOURCE_GAPS) != 0) begin
+          check(beat_pointer < beat_limit && beat_mem[beat_pointer][128] && packet_wait_edges > waits_before,
+                $sformatf("segment %0d: the next packet waited %0d edges with s_axis_tready low",
+                          segment, packet_wait_edges - waits_before));
         end
         if ((flags & RESET_IN_STALL) == 0) begin
           stall_output = 1'b0;
@@ -685,6 +768,16 @@ module tce_top_tb;
       measure_rate(1'b0);
     end
     compare_timing();
+
+    // Show that the packet cases whose outcome the block compare checks did occur
+    $display("cycle %0d: %0d packets taken, %0d of them with earlier blocks in the engine, %0d edges with a packet waiting on s_axis_tready",
+             cycle, packets_taken, packets_in_traffic, packet_wait_edges);
+    if (test_name == "config") begin
+      check(packets_in_traffic > 0, $sformatf("%0d packets taken while earlier blocks were in the engine",
+                                              packets_in_traffic));
+    end else if (test_name == "hold_valid") begin
+      check(packet_wait_edges > 0, $sformatf("a packet waited %0d edges with s_axis_tready low", packet_wait_edges));
+    end
     finish_run();
   end
 

@@ -22,6 +22,7 @@ RESET_IN_STALL = 8
 TIMED = 16
 ROUND_RESET = 32
 INPUT_GAP = 64
+SOURCE_GAPS = 128
 
 
 # Beat packing
@@ -333,7 +334,14 @@ def run_narrow_stall(rng):
 
     tail = Segment()
     plain_strips(rng, tail, [1, 3, 1, 2, 1])
-    return [narrow, wider, tail]
+
+    # Hold 24-block strips past both sides, 512 blocks out and 256 in the rings, so that the
+    # block limit binds before the strip limit and one strip is split between the two sides.
+    # The packet of the 33rd strip then waits with s_axis_tready low, and the gapped source
+    # shows any rise of it.
+    wide = Segment(flags=START_STALL | SOURCE_GAPS, stall_beats=(512 + 256) // 24 * (1 + 4 * 24))
+    plain_strips(rng, wide, [24] * 34, tag=0x11)
+    return [narrow, wider, tail, wide]
 
 
 def run_alternate(rng):
