@@ -217,6 +217,8 @@ handoff: $(output_final) $(VIEW_FILES)
 	@grep -E "^(scene|func|shift|all)" $(BUILD_DIR)/logs/handoff_sdc_check.log
 	@cp $(VIEW_FILES) $(HANDOFF_DIR)/
 	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	@cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL).scan_chains.txt
+	@if [ -f $(BUILD_DIR)/reports/bumps.toml ]; then cp $(BUILD_DIR)/reports/bumps.toml $(HANDOFF_DIR)/$(LEVEL).bumps.toml; fi
 	@ls -l $(HANDOFF_DIR)
 
 # The tile's views for the top, brought up to date from TILE_VIEW_SOURCE
@@ -272,7 +274,7 @@ check-routed: $(output_final)
 	@grep -E "^(pass|FAIL|  |all)" $(BUILD_DIR)/logs/check_routed.log
 
 # Testbench runs
--include tb/bench.mk tools/bench.mk tools/xcheck.mk tools/scan.mk
+-include tb/bench.mk tools/bench.mk tools/xcheck.mk tools/scan.mk tools/mutants.mk
 
 # Unit tests of the RTL against the reference model, one line each
 UNIT_TESTS := $(sort $(notdir $(patsubst %/files.f,%,$(wildcard tests/unit/*/files.f))))

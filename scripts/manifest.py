@@ -8,6 +8,7 @@ import sys
 # Files that every level hands off, after the level's name
 HANDOFF_SUFFIXES = [
     ".gds", ".lef", "_ss.lib", "_ff.lib", "_tt.lib", ".v", ".lvs.v", ".spef", "_func.sdc", "_shift.sdc",
+    ".scan_chains.txt",
 ]
 
 
