@@ -53,7 +53,7 @@ Repair on raised margins
 ------------------------
 
 Run B took the tile's routed database with raised margins, chosen so that
-some hundreds of endpoints fail. These figures come from a laypnr session
+some hundreds of endpoints fail. These figures come from a layout session
 on ``flow/eco.tcl`` alone, and the same make command below, in a session of
 its own, gave the same counts and slacks (26 s):
 

@@ -251,3 +251,150 @@ the ``u_tile7`` copy passed the run at ``LANES`` = 1 (194 passed, 0 failed). The
    probe: rst_n sampled low 15 edges after row-0 read 80 since reset, which went to tile 7
 
 Sign-off's netlist simulation (``gatesim``) was not run on either level.
+
+Equivalence of the survivors
+----------------------------
+
+The current survivors of the default draw at ``LANES`` = 1 are the three tile mutants
+numbered 10, 100 and 108 in ``build/signoff/hA_tile`` and the top mutant numbered 4 in
+``build/signoff/hA_top2``. Sign-off proved four others of that draw equivalent itself: on
+the tile 5 (``tce_partition_score.v:269``, the value after ``empty[tracker] <= 1'b0``
+stuck at 0) and 98 (``tce_partition_score.v:202``, the rank window stuck at 1 in the load
+of ``first_score``), and on the top 0 (``tce_axis.v:34``, bit 12 of the magnitude
+inverted in ``u_tile7``) and 10 (``tce_pack.v:57``, a position bit stuck at 0 in
+``u_tile3``). Those four are not repeated here.
+
+Each survivor was written as a patch under ``tests/mutants/``, taken from the netlist that
+sign-off mutates, in which one place was changed. You apply a patch to a copy of ``rtl/``
+in ``build/mut/NAME/rtl`` and never to ``rtl/``. Where the mutated module has several
+instances, the patch confines the change to the one instance that sign-off changed, either
+through a renamed copy of the module or through a parameter that only that instance sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Sign-off mutant
+     - Change in the copy
+   * - ``hand_gate``
+     - tile 10, ``tce_clock_gate.v:12``
+     - ``u_fit.setup.hand_gate`` instantiates ``tce_clock_gate_hand``, a copy of the
+       clock gate whose enable is ``enable | 1'b0``
+   * - ``axis_shift``
+     - tile 100, ``tce_axis.v:118``
+     - ``matrix[0]`` alone loads on every edge of the axis clock
+       (``at == SHIFT_STEP || entry == 0``), as in sign-off's netlist, where only the
+       enable of entry 0 was changed
+   * - ``divider_negative``
+     - tile 108, ``tce_refit_divider.v:38``
+     - ``negative`` loads when ``load`` is low, ``saturated`` still on ``load``, in
+       ``dividers[5]`` of ``solvers[0]`` only (parameters ``MUTANT_DIVIDER`` and
+       ``MUTANT``)
+   * - ``palette_third``
+     - top 4, ``tce_fit_setup.v:139`` in ``u_tile6``
+     - bit 16 of the product is cleared in the one call of ``third`` that writes
+       ``bc1_palette[31:24]``, the only one of the six products that sign-off changed
+   * - ``link_valid``
+     - tile 101, ``tce_tile_link.v:80``, caught by ``test=gaps``
+     - ``rst_n`` stuck at 0 in the reset of ``res_e_valid``, which then stays low. It
+       changes an output and shows that the proof fails.
+   * - ``divider_hold``
+     - top 93, ``tce_refit_divider.v:38`` in ``u_tile4``, caught by ``test=reset_min``
+     - ``negative`` never loads, in ``dividers[5]`` of ``solvers[0]``
+
+Method
+~~~~~~
+
+``make mutant-proof MUTANT=NAME`` patches the copy, synthesizes the mutated unit with the
+project's synthesis settings, writes a reference of the same unit from the unchanged
+``rtl/`` and runs the equivalence checker on the two. ``make mutant-proofs`` runs the four
+survivors in turn, prints one verdict line for each and fails unless every one is proved.
+A refuted, undecided or failed run counts as a failure. ``MUTANT_THREADS`` (4) and
+``MUTANT_WALL_S`` (1800) set the checker's threads and wall budget.
+
+The checker was given these assumptions, which are those of the arguments above:
+
+* ``rst_n`` is asserted for the first two clock edges. After that it is a free input,
+  so a reset in the middle of a block is covered. A small trial design, not kept,
+  confirmed this: the checker found a difference that only a second reset exposes.
+* ``scan_en`` is held at 0.
+* ``LANES`` = 1, the header's default, since no define is given.
+* The mutant, from any power-up, must behave as the RTL does from some power-up. Every
+  other input is free on every cycle.
+
+The unit is the tile for the three tile survivors. The fit alone is too small, because its
+``result`` bus is compared on every cycle, while the tile shows it only through
+``res_e_data`` on the sequencer's result load. On the fit, ``hand_gate`` was refuted at
+``result[62]`` in frame 39 and ``divider_negative`` at ``result[0]`` in frame 1,100 (a
+frame is half a clock period in the checker's trace). In both traces ``result_valid``
+stays low throughout and ``rst_n`` is asserted again after the first reset, so neither
+shows a change that the tile could output. ``axis_shift`` needs the tile anyway, because
+its argument rests on the sequencer's steps and on the covariance, which is frozen from
+``COV_READY`` on. For ``palette_third`` the fit is enough. Its argument is that bit 29 of
+``bc1_palette`` never reaches the result of any pass, whatever the fit's inputs are.
+
+Results
+~~~~~~~
+
+The runs used 2 threads each, two at a time, and each run's folder is ``build/mut/NAME``.
+The run time is the checker's wall time, after 14 s of synthesis for the fit and 30 s to
+38 s for the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit
+     - Verdict
+     - Run time
+   * - ``hand_gate``
+     - tile
+     - undecided
+     - 1,287 s
+   * - ``axis_shift``
+     - tile
+     - undecided
+     - 1,266 s
+   * - ``divider_negative``
+     - tile
+     - undecided
+     - 1,337 s
+   * - ``palette_third``
+     - fit
+     - undecided
+     - 1,649 s
+   * - ``link_valid``
+     - tile
+     - refuted, ``res_e_valid`` differs in frame 6
+     - 88 s
+   * - ``divider_hold``
+     - fit
+     - refuted, ``result[0]`` differs in frame 174
+     - 45 s
+
+Each undecided run stopped when its search for a relation between the two designs'
+registers had used up its share of the 1,800 s budget. The only points that differed were
+at the mutated place: the enable of ``hand_gate``, the 16 data inputs of ``matrix[0]``,
+the data input of ``negative`` in the sixth divider and bit 29 of ``bc1_palette``. The
+bounded search found no run in which an output differs. Each argument needs an invariant
+over the schedule, such as that the hand registers are loaded before any lane takes a
+valid texel, or that ``matrix[0]`` is loaded again at ``SHIFT_STEP`` before it is read.
+The checker did not find one.
+
+``hand_gate`` was also run with the weaker claim that registers without a reset may hold
+any value once the reset ends (``MUTANT_UNSET_REGISTERS`` in the make include, run folder
+``build/mut/unset/hand_gate``). It was undecided too, after 1,274 s.
+
+``link_valid`` shows that the proof fails on a mutant that changes an output. In its
+counterexample ``res_w_valid`` is high on the first edge after the reset, so the unchanged
+tile raises ``res_e_valid`` and the mutant keeps it low. ``make mutant-proofs
+MUTANTS=link_valid`` printed its verdict line and exited non-zero. ``divider_hold`` was
+refuted on the fit too (``build/mut/runs/fit_level/divider_hold``, kept there with the fit
+runs of ``hand_gate`` and ``divider_negative``), but its trace, like the fit traces above,
+differs only while ``result_valid`` is low. A run of it on the tile was stopped after 528
+s to free its threads and gave no verdict. ``make mutant-proofs`` with the four survivors
+was not run as one command, so each survivor was run with ``make mutant-proof MUTANT=NAME
+MUTANT_THREADS=2``.
+
+All four mutants therefore stay listed as survivors. Their reasons in the sections above
+are still arguments that rest on reasoning and simulation, and none was proved.
