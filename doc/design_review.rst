@@ -6,10 +6,10 @@ who had only the requirements and the plan. They worked concrete cases through i
 reported only faults that they could show. A second reading of the plan against the
 requirements added SR-1 and SR-2. SR-3 was found while the tile schedule was built, and SR-4
 in the first placement of the top. DR-11 to DR-14 were found when the engine was rebuilt at
-``LANES`` = 1.
+``LANES`` = 1, and DR-15 in a review of commit ``da2bf24``.
 Each fault up to SR-4 is fixed in *SUTTON-TCE plan* and
-*SUTTON-TCE interface*, DR-11 to DR-14 in the outlines, testbenches and scripts, and the last
-column names the test or run that covers it.
+*SUTTON-TCE interface*, DR-11 to DR-15 in the outlines, the plan, the lane header,
+testbenches and scripts, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,14 @@ column names the test or run that covers it.
        is ``BLOCK_CYCLES`` / 8 exactly, 50.0 at ``LANES`` = 1.
      - the lock and bench checks of the top's sign-off, with ``FIGURE cycles_per_block
        50.0`` from ``test=workload`` (run ``build/signoff/hA_top``)
+   * - DR-15
+     - At ``LANES`` = 1 the plan limited the result step to 399 cycles (block time less one),
+       the lane header's ``RESULT_LIMIT`` was 409 and the latency assertion checked
+       16 + 409 = 425 cycles. A schedule with a result step of 405 would have broken the
+       plan's rule and still passed the assertion.
+     - minor
+     - The plan derives ``RESULT_LIMIT`` once, as the smaller of the block time less one and
+       the scaled latency limit less 16, and the header, the tile bench, the sequencer test
+       and the assertion all take 399 from the header.
+     - the tile bench's result-step check and the engine's ``latency_within_limit``
+       assertion, both seen to fail with a header copy of 329; ``make unit``
