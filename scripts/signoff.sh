@@ -27,14 +27,15 @@ if [ "$release" -eq 1 ]; then
   log_dir=build/release/logs
   rm -f build/release/manifest.txt
   signoff_options=(--release)
-  tile_out=build/signoff/tile_release
-  top_out=build/signoff/top_release
 else
   log_dir=build/signoff_logs
   signoff_options=()
-  tile_out=build/signoff/tile_full
-  top_out=build/signoff/top_full
 fi
+
+# Keep both sign-off runs where the top's configuration and the flat timing
+# read them: the tile's report and layout, and the top's parasitics
+tile_out=build/signoff/tile_full
+top_out=build/signoff/top_full
 mkdir -p "$log_dir"
 source scripts/steps.sh
 
