@@ -122,8 +122,8 @@ SRAMs to the registers inside the tiles.
      - top-7, flat timing with the tiles' parasitics
    * - FF
      - 252.7 ps (top registers), 251.7 ps (tile registers)
-     - not measured in flat timing
-     - top-7, the final stage's tile clock report
+     - 21.4 ps spread, latest 279.2 ps
+     - top-7, flat timing and the final stage's tile clock report
 
 Treat the engine as one clock sink whose insertion delay is its registers' mean arrival.
 Balance the SoC's tree so that the clock reaches the engine's ``clk`` pin that much earlier
@@ -314,4 +314,5 @@ views, and you should know where.
      - Switching activity comes from a simulation without cell delays, so glitch power is
        left out.
 
-These figures come from the recorded sign-off runs of tile-4 and top-7.
+These figures come from the sign-off runs of release 1.0, whose layouts are those of
+tile-4 and top-7 (run record *Release 1.0*).

@@ -129,3 +129,13 @@ overflow or DRC count.
      - 0
      - 2,078 um2 of the top's own cells
      - *Rebuild at one lane a tile*
+   * - release 1.0
+     - ``dbc70f8``, ``make release`` from a fresh clone
+     - both levels to GDS, sign-off at the release bars, hand-off
+     - +36.0 tile, +21.3 top (flow); +44.1 and +73.9 (sign-off)
+     - 0
+     - +4.5 tile, +0.6 top (flow); +6.0 and +5.4 (sign-off) at FF
+     - none
+     - 0
+     - the layouts of tile-4 and top-7, byte-equal
+     - *Release 1.0*
