@@ -20,9 +20,8 @@ wire them again. ``final`` now loads ``eco``.
 
 Each repair runs only where its own count is above 0, because hold repair
 pads ends that already meet hold. A first try of run C below, made before
-that rule, added 602 hold buffers to the clean tile at a margin of 0 ps
-(``RSZ-0033 No hold violations found`` and ``RSZ-0032 Inserted 602 hold
-buffers`` in the same log).
+that rule, added 602 hold buffers to the clean tile at a margin of 0 ps (the
+log reported no hold violation and then 602 inserted hold buffers).
 
 All margins default to 0. Setup and hold margins are in ps, and
 ``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN`` in percent of the limit. A
@@ -92,17 +91,16 @@ its own, gave the same counts and slacks (26 s):
 
 No slew or load limit was broken before or after, so ``repair_design`` did
 not run. Setup repair resized 291 cells (64 up, 13 down, 214 to another
-threshold voltage) and put in one hold buffer. It stopped at +67.3 ps with
-``RSZ-0062 Unable to repair all setup violations``, and reported that
-further steps gained less than they cost, so 8 endpoints stay between 67.3
-and 70 ps. Hold repair added 755 buffers and resized 56 cells for 153
-endpoints, all of which met hold and missed only the margin (``RSZ-9967``).
-The cells grew from 38,634 to 39,390 and the cell area from 5,852.0 to
-5,898.5 um2. The legalizer moved no cell, but setup repair had moved 16.
-The incremental global route rerouted 1,429 nets and left an overflow of 9,
-which it rerouted with the nets around it. The detailed route ended at 0
-violations after six iterations, and the rule check on the saved database
-found 0. From ``reports/eco.changes.txt``::
+threshold voltage) and put in one hold buffer. It stopped at +67.3 ps,
+unable to repair every setup violation, and reported that further steps
+gained less than they cost, so 8 endpoints stay between 67.3 and 70 ps. Hold
+repair added 755 buffers and resized 56 cells for 153 endpoints, all of
+which met hold and missed only the margin. The cells grew from 38,634 to
+39,390 and the cell area from 5,852.0 to 5,898.5 um2. The legalizer moved no
+cell, but setup repair had moved 16. The incremental global route rerouted
+1,429 nets and left an overflow of 9, which it rerouted with the nets around
+it. The detailed route ended at 0 violations after six iterations, and the
+rule check on the saved database found 0. From ``reports/eco.changes.txt``::
 
    margins: setup 70 ps, hold 8 ps, slew 0 %, capacitance 0 %
    changes file: none
@@ -136,13 +134,14 @@ which the design does not hold`` and make's error status.
 Not checked
 -----------
 
-Sign-off was not run on any ECO layout, and ``final`` was not run on run
-B's database, which run A then replaced. The changed netlist was not proved
+Sign-off was not run on any ECO layout, and ``final`` was not run on run B's
+database, which run A then replaced. The changed netlist was not proved
 equivalent to the RTL. At the top only the case with nothing to repair was
-run, as a single session, and ``make route LEVEL=tce_top`` was not run. The
+run, first as a single session and then through ``make route`` in the
+release run (run record *Release 1.0*), which found nothing to repair. The
 top's make was read with ``make -p`` to see that the ECO settings reach its
 ``eco`` recipe alone. Slew and load margins above 0 were not tried. If
-``detailed_route`` stops on a pin without access (``DRT-1231``), the stage
-fails and the nets named must be added to ``eco_nets`` by hand. Antenna
-faults on the rerouted nets are left to the detailed router's own cure,
-and no separate antenna check was run.
+``detailed_route`` stops on a pin without access, the stage fails and the
+nets named must be added to ``eco_nets`` by hand. Antenna faults on the
+rerouted nets are left to the detailed router's own cure, and no separate
+antenna check was run.

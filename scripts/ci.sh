@@ -21,6 +21,10 @@ top_checks=$!
 step model python3 model/tce_model.py check --count 100
 step unit make --no-print-directory unit
 
+# Run both testbenches with the probes that look inside the engine, which
+# sign-off's bench leaves out
+step bench make --no-print-directory bench
+
 # Take the tile through global placement, its flow checks and equivalence
 step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_placed make --no-print-directory check LEVEL=tce_tile NUM_THREADS="$threads"
