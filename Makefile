@@ -2,11 +2,18 @@
 
 LEVEL ?= tce_tile
 NUM_THREADS ?= 4
-RTL_DIR ?= rtl
+
+# The output drain ECO of release 1.1 is a level of its own: the top, built
+# from a patched copy of the RTL onto the routed release 1.0 top
+ECO_LEVEL := tce_top_eco1
+ECO_SOURCE_DIR := build/$(ECO_LEVEL)/src
+BASE_LEVEL := $(if $(filter $(ECO_LEVEL),$(LEVEL)),tce_top,$(LEVEL))
+
+RTL_DIR ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_SOURCE_DIR)/rtl,rtl)
 BUILD_DIR ?= build/$(LEVEL)
-SDC_FILE ?= constraints/$(LEVEL).sdc
+SDC_FILE ?= constraints/$(BASE_LEVEL).sdc
 export LEVEL NUM_THREADS RTL_DIR BUILD_DIR SDC_FILE
-export TOP := $(LEVEL)
+export TOP := $(BASE_LEVEL)
 SCAN_OUT_PORT := scan_out
 SCAN_ENABLE_PORT := scan_en
 
@@ -17,7 +24,7 @@ include tools/tools.mk
 # The top takes the tile's abstract and timing views, which make views
 # LEVEL=tce_tile writes, and the SRAM, and builds neither in synthesis.
 TILE_VIEWS_DIR := build/tce_tile/views
-ifeq ($(LEVEL),tce_top)
+ifeq ($(BASE_LEVEL),tce_top)
 MACRO_LEFS := $(TILE_VIEWS_DIR)/tce_tile.lef $(SRAM_LEF)
 MACRO_LIBS_SS := $(TILE_VIEWS_DIR)/tce_tile_ss.lib $(SRAM_LIB)
 MACRO_LIBS_FF := $(TILE_VIEWS_DIR)/tce_tile_ff.lib $(SRAM_LIB)
@@ -92,7 +99,7 @@ $(LAYOUT_STAGES): %: $(BUILD_DIR)/%.odb
 SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) flow/platform.mk $(RTL_DIR)/$(TOP).v $(wildcard $(RTL_DIR)/*.vh) \
   $(SYNTH_MACRO_LIBS) $$(cat $(BUILD_DIR)/synth.sources 2>/dev/null)
 SYNTH_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES)
-LAYOUT_INPUTS = flow/common.tcl flow/$(LEVEL).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOK_FILES) $(MACRO_LEFS) $(MACRO_LIBS_SS)
+LAYOUT_INPUTS = flow/common.tcl flow/$(TOP).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOK_FILES) $(MACRO_LEFS) $(MACRO_LIBS_SS)
 LAYOUT_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(LAYOUT_DONT_USE) $(SCAN_MAP)
 
 $(BUILD_DIR)/keys/synth.key: FORCE
@@ -120,7 +127,8 @@ $(output_$(1)): $(BUILD_DIR)/keys/$(1).key | $(output_$(previous_$(1)))
 	$$(call layout_cmd,$(1)); \
 	echo "$(1) took $$$$(($$$$(date +%s) - start)) s"
 endef
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+LEVEL_STAGES := $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco final,$(LAYOUT_STAGES))
+$(foreach stage,$(LEVEL_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The stages behind the clock tree also read the scene set-up, the
 # extraction rules and the cells' layouts
@@ -132,7 +140,7 @@ $(foreach stage,$(TREE_STAGES),$(eval $(BUILD_DIR)/keys/$(stage).key: private LA
 
 # The top's tree stages run the tile's scripts and report its clock pins
 # after them, and its final stage also reads the tile's layout.
-ifeq ($(LEVEL),tce_top)
+ifeq ($(BASE_LEVEL),tce_top)
 $(foreach stage,cts $(TREE_STAGES),$(eval $(BUILD_DIR)/keys/$(stage).key: private LAYOUT_INPUTS += \
   flow/top_clocks.tcl $(filter-out flow/cts.tcl,flow/$(stage).tcl)))
 $(BUILD_DIR)/keys/final.key: private LAYOUT_INPUTS += $(MACRO_GDS)
@@ -150,7 +158,8 @@ ECO_HOLD_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_CHANGES ?=
-ifeq ($(LEVEL),tce_top)
+-include eco/eco1/eco1.mk
+ifeq ($(BASE_LEVEL),tce_top)
 unexport $(ECO_VARIABLES)
 endif
 $(foreach variable,$(ECO_VARIABLES),$(eval $(output_eco): private export $(variable) := $($(variable))))
@@ -227,7 +236,7 @@ handoff: $(output_final) $(VIEW_FILES)
 TILE_VIEW_SOURCE ?= final
 # The tile's make runs without the top's exported settings, which would
 # otherwise stand in for its own.
-LEVEL_VARIABLES := BUILD_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE HANDOFF_DIR MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
+LEVEL_VARIABLES := BUILD_DIR RTL_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE HANDOFF_DIR MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
   MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY $(ECO_VARIABLES)
 ifneq ($(LEVEL),tce_tile)
 .PHONY: tile-views
@@ -262,12 +271,13 @@ clean-level:
 	rm -rf $(BUILD_DIR)
 
 # Placed checks against the floorplan and scan plan, at either level
-check: $(output_detail_place)
-	@$(call layout_cmd,check_placed)
+CHECK_STAGE ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),final,detail_place)
+check: $(output_$(CHECK_STAGE))
+	@CHECK_DB=$(output_$(CHECK_STAGE)) $(call layout_cmd,check_placed)
 	@grep -E "^(pass|FAIL|n/a|  |all)" $(BUILD_DIR)/logs/check_placed.log
 
 # Routed checks of a level, the top's across the hierarchy too
-BLOCK_CELL_RECORDS := $(if $(filter tce_top,$(LEVEL)),tce_tile build/tce_tile/reports/routed_cells.txt)
+BLOCK_CELL_RECORDS := $(if $(filter tce_top,$(BASE_LEVEL)),tce_tile build/tce_tile/reports/routed_cells.txt)
 .PHONY: check-routed
 check-routed: $(output_final)
 	@BLOCK_CELL_RECORDS='$(BLOCK_CELL_RECORDS)' $(call layout_cmd,check_routed)

@@ -4,6 +4,7 @@
 bench_default_goal := $(.DEFAULT_GOAL)
 
 BENCH_DIR ?= build/bench
+BENCH_TB_DIR ?= tb
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS ?= 1
 
@@ -16,24 +17,25 @@ BENCH_TILE_RUNS := spaced:1 gaps:1 gaps:2 reset:1 reset:2
 BENCH_MODELS ?= tests/models/fakeram_256x128.v tests/models/icg_model.v
 BENCH_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv)) $(BENCH_MODELS)
 BENCH_INCLUDES ?= -Irtl
+BENCH_HEADERS ?= $(wildcard rtl/*.vh)
 
 # The engine bench also takes the row-0 read probe, which looks inside the engine
-BENCH_TOP_PROBES ?= tb/tce_read_probe.sv tb/tce_ram_probe.sv
+BENCH_TOP_PROBES ?= $(BENCH_TB_DIR)/tce_read_probe.sv $(BENCH_TB_DIR)/tce_ram_probe.sv
 
 # Build with unknown values left in place, so that a run can start the registers at random
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                          --x-assign unique --x-initial unique -j $(BENCH_JOBS) $(BENCH_INCLUDES)
 
-$(BENCH_DIR)/top/Vtce_top_tb: tb/tce_top_tb.sv $(BENCH_TOP_PROBES) $(BENCH_RTL) $(wildcard rtl/*.vh)
+$(BENCH_DIR)/top/Vtce_top_tb: $(BENCH_TB_DIR)/tce_top_tb.sv $(BENCH_TOP_PROBES) $(BENCH_RTL) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_DIR)/top
 	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/top --top-module tce_top_tb \
-	  $(BENCH_RTL) tb/tce_top_tb.sv $(BENCH_TOP_PROBES) > $(BENCH_DIR)/top/build.log 2>&1 \
+	  $(BENCH_RTL) $(BENCH_TB_DIR)/tce_top_tb.sv $(BENCH_TOP_PROBES) > $(BENCH_DIR)/top/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/top/build.log; exit 1; }
 
-$(BENCH_DIR)/tile/Vtce_tile_tb: tb/tce_tile_tb.sv $(BENCH_RTL) $(wildcard rtl/*.vh)
+$(BENCH_DIR)/tile/Vtce_tile_tb: $(BENCH_TB_DIR)/tce_tile_tb.sv $(BENCH_RTL) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_DIR)/tile
 	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_DIR)/tile --top-module tce_tile_tb \
-	  $(BENCH_RTL) tb/tce_tile_tb.sv > $(BENCH_DIR)/tile/build.log 2>&1 \
+	  $(BENCH_RTL) $(BENCH_TB_DIR)/tce_tile_tb.sv > $(BENCH_DIR)/tile/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/tile/build.log; exit 1; }
 
 # Run each bench once a run, print a line for each and the total
