@@ -225,14 +225,15 @@ $(SCAN_DIR)/lengths.awk: tools/scan.mk | $(SCAN_DIR)
 $(SCAN_DIR)/tile_lengths.awk: tools/scan.mk | $(SCAN_DIR)
 	$(file >$@,$(scan_tile_lengths))
 
-ifeq ($(LEVEL),tce_top)
+ifeq ($(BASE_LEVEL),tce_top)
 
 # The top runs on the routed netlists and chain files of both levels, taken
 # as they are. No stage rule is called, so a layout run of the top can go on
 # beside it. Point these at copies to keep a run apart from such a rebuild.
-SCAN_TOP_NETLIST ?= build/tce_top/final.v
+# The ECO level has its own netlist and chain file in its build folder.
+SCAN_TOP_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_TILE_NETLIST ?= build/tce_tile/final.v
-SCAN_TOP_CHAINS ?= build/tce_top/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 SCAN_TILE_CHAINS ?= build/tce_tile/scan_chains.txt
 SCAN_MODELS ?= tests/models/fakeram_256x128.v
 SCAN_EXTRA_CYCLES ?= 2000
@@ -257,8 +258,8 @@ scan-shift: $(SCAN_INPUTS) $(SCAN_DIR)/trace.awk $(SCAN_DIR)/lengths.awk
 	  sed -E -e '/^ *TAPCELL_ASAP7_75t_/d' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
 	    $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) > $(SCAN_DIR)/netlist_models.v; \
 	  $(POPPY) sim --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --timescale 1ns/1ps -nospecify \
-	    $(SCAN_CELL_MODELS) $(SCAN_DIR)/netlist_models.v $(SCAN_MODELS) tb/$(LEVEL)_scan_tb.sv \
-	    --top $(LEVEL)_scan_tb $$plusargs +extra=$(SCAN_EXTRA_CYCLES) +seed=$(SCAN_SEED) \
+	    $(SCAN_CELL_MODELS) $(SCAN_DIR)/netlist_models.v $(SCAN_MODELS) tb/$(TOP)_scan_tb.sv \
+	    --top $(TOP)_scan_tb $$plusargs +extra=$(SCAN_EXTRA_CYCLES) +seed=$(SCAN_SEED) \
 	    > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
 	  grep -E "^(chains|cycle [0-9]+ chain|chain [0-9]+:|[0-9]+ passed|BENCH)" $(SCAN_DIR)/scan_shift.log | head -n 40; \
 	  echo "scan shift took $$(($$(date +%s) - start)) s, log in $(SCAN_DIR)/scan_shift.log"; \
