@@ -13,6 +13,10 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version)
 export FLOW_HOOKS = $(if $(MACRO_GDS),tools/laypnr_blocks.tcl,tools/laypnr.tcl)
 FLOW_HOOK_FILES = $(FLOW_HOOKS) $(if $(MACRO_GDS),tools/laypnr.tcl)
 
+# The timing models' checks take one more hook, kept apart from the flow's so
+# that the layout stages' keys do not change
+export MODEL_HOOKS = tools/laypnr_models.tcl
+
 # Synthesis, then the list of RTL files that it read
 synth_cmd = $(GATESYN) --run-record $(BUILD_DIR)/synth.run.json tools/synth.tcl > $(BUILD_DIR)/logs/synth.log 2>&1 \
   || { tail -20 $(BUILD_DIR)/logs/synth.log; exit 1; }; \
