@@ -188,8 +188,8 @@ record-picture: $(output_$(RECORD_STAGE))
 # so views from another stage are written again.
 VIEW_SOURCE ?= detail_place
 VIEWS_DIR ?= $(BUILD_DIR)/views
-VIEW_SDC := $(VIEWS_DIR)/$(LEVEL).views.sdc
-VIEW_FILES := $(VIEWS_DIR)/$(LEVEL).lef $(VIEWS_DIR)/$(LEVEL)_ss.lib $(VIEWS_DIR)/$(LEVEL)_ff.lib $(VIEWS_DIR)/$(LEVEL)_tt.lib
+VIEW_SDC := $(VIEWS_DIR)/$(TOP).views.sdc
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP)_tt.lib
 export VIEWS_DIR VIEW_SOURCE
 views: $(VIEW_FILES)
 $(VIEW_SDC): $(SDC_FILE)
@@ -217,18 +217,33 @@ ifneq ($(VIEW_SOURCE),final)
 $(error make handoff takes the routed views: give VIEW_SOURCE=final)
 endif
 endif
+# The shift-mode timing models give the SoC's test timing the scan_en,
+# scan_in and scan_out arcs. Each corner is written in a session of its own
+# from the views' SDC, then checked in another against report_checks of the
+# same layout. Setup is compared with the signed-off timing, and clock to
+# output with the timing that the model holds, which leaves out the derates.
+# The gap between the model and the signed-off clock to output is printed.
+# Every check prints its comparison before the recipe fails.
+shift_view = SDC_FILE=$(VIEW_SDC) FLOW_CORNER=$(1) SHIFT_LIB=$(HANDOFF_DIR)/$(TOP)_shift_$(2).lib
 .PHONY: handoff
-handoff: $(output_final) $(VIEW_FILES)
+handoff: $(output_final) $(VIEW_FILES) $(VIEW_SDC)
 	@echo "== hand-off $(LEVEL)"
 	@$(call layout_cmd,handoff)
 	@$(call layout_cmd,handoff_sdc)
 	@$(call layout_cmd,handoff_sdc_check)
 	@grep -E "^(scene|func|shift|all)" $(BUILD_DIR)/logs/handoff_sdc_check.log
 	@cp $(VIEW_FILES) $(HANDOFF_DIR)/
-	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
-	@cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL).scan_chains.txt
-	@if [ -f $(BUILD_DIR)/reports/bumps.toml ]; then cp $(BUILD_DIR)/reports/bumps.toml $(HANDOFF_DIR)/$(LEVEL).bumps.toml; fi
+	@cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(TOP).scan_chains.txt
+	@if [ -f $(BUILD_DIR)/reports/bumps.toml ]; then cp $(BUILD_DIR)/reports/bumps.toml $(HANDOFF_DIR)/$(TOP).bumps.toml; fi
+	@$(call shift_view,SS,ss) $(call layout_cmd,views_shift,views_shift_ss)
+	@$(call shift_view,FF,ff) $(call layout_cmd,views_shift,views_shift_ff)
 	@ls -l $(HANDOFF_DIR)
+	@status=0; \
+	($(call shift_view,SS,ss) $(call layout_cmd,views_shift_check,views_shift_check_ss)) > /dev/null || status=1; \
+	($(call shift_view,FF,ff) $(call layout_cmd,views_shift_check,views_shift_check_ff)) > /dev/null || status=1; \
+	grep -h -E "^(shift|Error)" $(BUILD_DIR)/logs/views_shift_check_ss.log $(BUILD_DIR)/logs/views_shift_check_ff.log; \
+	exit $$status
 
 # The tile's views for the top, brought up to date from TILE_VIEW_SOURCE
 # The top's later stages need the routed tile's views. Give
