@@ -59,6 +59,15 @@ proc eco_net {reference} {
       if {$net eq "NULL"} {
         error "eco1: the layout has no net $name"
       }
+      # Read an input port through its port buffer, which sign-off asks for
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set ports [$net getBTerms]
+      if {[llength $ports] == 1 && [[lindex $ports 0] getIoType] eq "INPUT" && [llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+          set net [[$buffer getFirstOutput] getNet]
+        }
+      }
       return $net
     }
     new {
@@ -512,9 +521,8 @@ dict for {chain entries} $eco_chains {
 
   # Join the chain's tail to its new last flop and keep its output's polarity
   # The tail is the run of one-input cells from the old last flop to
-  # scan_out. Where the flop count changes parity, the end cell turns from
-  # inverter to buffer or back, or a new inverter goes in where repair took
-  # the end cell out.
+  # scan_out. Where the flop count changes parity, a new inverter goes in at
+  # the tail's head, so that no old cell changes size or place.
   set old_last [eco_inst [lindex [lindex $entries_before($chain) end] 1]]
   set tail {}
   set net [[$old_last findITerm QN] getNet]
@@ -548,23 +556,16 @@ dict for {chain entries} $eco_chains {
     incr restitched
   }
   if {($flops_before + $inversions) % 2 != ($position + $inversions) % 2} {
-    set end [$eco_block findInst "scan_end_driver_$chain"]
-    if {$end ne "NULL"} {
-      set want [expr {[string match INV* [[$end getMaster] getName]] ? $scan_end_buffer : $scan_end_inverter}]
-      $end swapMaster [$eco_db findMaster $want]
-      puts "eco1: chain $chain end cell is now $want"
-    } else {
-      set end [odb::dbInst_create $eco_block [$eco_db findMaster $scan_end_inverter] "scan_end_driver_$chain"]
-      set box [$old_last getBBox]
-      $end setLocation [$box xMin] [$box yMin]
-      $end setPlacementStatus PLACED
-      set out_net [odb::dbNet_create $eco_block "scan_end_driver_${chain}_out"]
-      [$end findITerm A] connect $previous
-      [$end findITerm Y] connect $out_net
-      $head disconnect
-      $head connect $out_net
-      puts "eco1: chain $chain takes a new end inverter"
-    }
+    set end [odb::dbInst_create $eco_block [$eco_db findMaster $scan_end_inverter] "scan_end_inverter_$chain"]
+    set box [$old_last getBBox]
+    $end setLocation [$box xMin] [$box yMin]
+    $end setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $eco_block "scan_end_inverter_${chain}_out"]
+    [$end findITerm A] connect $previous
+    [$end findITerm Y] connect $out_net
+    $head disconnect
+    $head connect $out_net
+    puts "eco1: chain $chain takes an inverter at its end"
   }
   puts "eco1: chain $chain: $position flops, [llength [dict get $eco_chain_new $chain]] new, $restitched scan inputs joined again"
 }
@@ -580,6 +581,7 @@ foreach name $eco_patch_removed_registers {
   odb::dbInst_destroy $inst
 }
 set swept 0
+set eco_swept_outside {}
 while 1 {
   set dead {}
   foreach inst [$eco_block getInsts] {
@@ -601,10 +603,14 @@ while 1 {
         $iterm disconnect
       }
     }
+    if {![string match "$eco_prefix*" [$inst getName]]} {
+      lappend eco_swept_outside [$inst getName]
+    }
     odb::dbInst_destroy $inst
     incr swept
   }
 }
+puts "eco1: swept outside the stream reader: [lsort $eco_swept_outside]"
 set empty 0
 foreach net [$eco_block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {

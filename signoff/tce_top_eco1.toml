@@ -88,11 +88,18 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # Release 1.0 routed top, which the output drain patch changes only in the stream reader
+# The ECO removes the reader's spare register with its dead cones and adds the
+# FIFO's flops and gates; the repair resizes some reader gates, which may shift
+# by a site. Outside the reader it removes the ten buffers that fed only dead
+# gates (the ECO stage's log lists them). The clock leaves keep their buffers
+# and places and change only in their reader sinks.
 [frozen]
 start = "build/tce_top/detail_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the output drain patch replaces the stream reader's spare register by a FIFO"
+except = ["u_reader.*", "u_reader/*", "hold3092", "hold3093", "load_slew3494", "load_slew3500", "load_slew3501",
+  "rebuffer1082", "rebuffer18", "rebuffer19", "rebuffer2289", "u_reset_branch_east/load_slew2182",
+  "u_reset_branch_east.load_slew2182"]
+reason = "the output drain patch replaces the stream reader's spare register by a three-entry FIFO"
 
 # Drain of a full output buffer with m_axis_tready high, from the engine bench's
 # narrow_stall run: 512 cycles, two for each of the 8 blocks that the collector
@@ -103,7 +110,8 @@ max = 532.0
 
 # Size of the change, from the patch: 1,897 cells of the new stream reader logic
 # and up to about 1,500 buffers of its repair added, 154 flops with their dead
-# cones and buffers removed, no old cell moved, and the nets of both routed again
+# cones and buffers removed, a few resized reader gates shifted by a site, and
+# the nets of both routed again
 [[goal]]
 figure = "cells_added"
 max = 3500
@@ -114,7 +122,7 @@ max = 1200
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 10
 
 [[goal]]
 figure = "nets_rerouted"
