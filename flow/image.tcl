@@ -16,4 +16,8 @@ set options {}
 if {[info exists ::env(IMAGE_HIDE_SUPPLY)]} {
   set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 }
+# Draw only a region where IMAGE_AREA gives one, as x0 y0 x1 y1 in um
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  lappend options -area $::env(IMAGE_AREA)
+}
 save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

@@ -17,6 +17,13 @@ signoff run signoff/tce_top.toml --only lock,design,bench,coverage,mutants -j "$
   --out build/signoff/ci_top > "$log_dir/signoff_top.log" 2>&1 &
 top_checks=$!
 
+# Apply the output drain ECO's patches to a copy and start sign-off's
+# function checks of the ECO level on it
+step eco_source make --no-print-directory eco1-source LEVEL=tce_top_eco1
+signoff run signoff/tce_top_eco1.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci_eco1 > "$log_dir/signoff_eco1.log" 2>&1 &
+eco_checks=$!
+
 # Check the reference model and the unit tests
 step model python3 model/tce_model.py check --count 100
 step unit make --no-print-directory unit
@@ -24,6 +31,10 @@ step unit make --no-print-directory unit
 # Run both testbenches with the probes that look inside the engine, which
 # sign-off's bench leaves out
 step bench make --no-print-directory bench
+
+# Run the ECO level's engine bench with the probes, and its stream reader unit test
+step eco_bench make --no-print-directory bench-top LEVEL=tce_top_eco1 BENCH_JOBS="$threads"
+step eco_unit build/tce_top_eco1/src/tests/unit/run_top_test.sh tce_stream_reader
 
 # Take the tile through global placement, its flow checks and equivalence
 step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$threads"
@@ -36,6 +47,7 @@ step top_early make --no-print-directory early LEVEL=tce_top TILE_VIEW_SOURCE=de
 
 collect signoff_tile "$tile_checks"
 collect signoff_top "$top_checks"
+collect signoff_eco1 "$eco_checks"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels from a clean build
+# Sign-off of the three levels from a clean build
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,10 +17,10 @@ elif [ $# -gt 0 ]; then
   exit 2
 fi
 if [ "$release" -eq 1 ]; then
-  for level_dir in build/tce_tile build/tce_top; do
+  for level_dir in build/tce_tile build/tce_top build/tce_top_eco1; do
     if [ -e "$level_dir" ]; then
-      echo "release refused: $level_dir exists, and a release builds both levels from an empty build." >&2
-      echo "Start from a fresh clone, or move build/tce_tile and build/tce_top aside." >&2
+      echo "release refused: $level_dir exists, and a release builds every level from an empty build." >&2
+      echo "Start from a fresh clone, or move build/tce_tile, build/tce_top and build/tce_top_eco1 aside." >&2
       exit 1
     fi
   done
@@ -36,6 +36,7 @@ fi
 # read them: the tile's report and layout, and the top's parasitics
 tile_out=build/signoff/tile_full
 top_out=build/signoff/top_full
+eco_out=build/signoff/eco1_full
 mkdir -p "$log_dir"
 source scripts/steps.sh
 
@@ -63,20 +64,39 @@ step tile_scan_shift make --no-print-directory scan-shift LEVEL=tce_tile NUM_THR
 step top_scan_shift make --no-print-directory scan-shift LEVEL=tce_top
 step reset_xcheck make --no-print-directory reset-xcheck
 
+# Build the output drain ECO on the routed top, then its checks and sign-off
+# The ECO level's scan shift, flat timing and reset check read its own
+# netlist, chain file, sign-off parasitics and patched RTL.
+step eco_route make --no-print-directory route LEVEL=tce_top_eco1 NUM_THREADS="$threads"
+step eco_bench make --no-print-directory bench-top LEVEL=tce_top_eco1 BENCH_JOBS="$threads"
+step eco_unit build/tce_top_eco1/src/tests/unit/run_top_test.sh tce_stream_reader
+step eco_placed_checks make --no-print-directory check LEVEL=tce_top_eco1 NUM_THREADS="$threads"
+step eco_routed_checks make --no-print-directory check-routed LEVEL=tce_top_eco1 NUM_THREADS="$threads"
+step eco_handoff make --no-print-directory handoff LEVEL=tce_top_eco1 VIEW_SOURCE=final NUM_THREADS="$threads"
+step eco_lef_pins python3 scripts/lef_pins.py build/tce_top/handoff/tce_top.lef build/tce_top_eco1/handoff/tce_top.lef
+step eco_bumps cmp build/tce_top_eco1/reports/bumps.toml signoff/tce_top.bumps.toml
+step eco_signoff signoff run signoff/tce_top_eco1.toml ${signoff_options[@]+"${signoff_options[@]}"} -j "$threads" --out "$eco_out"
+step eco_flat_timing make --no-print-directory flat-timing FLAT_TOP_SIGNOFF="$eco_out" FLAT_DIR=build/flat_eco1 \
+  NUM_THREADS="$threads"
+step eco_pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top_eco1 ALIGN_STAGE=final
+step eco_scan_shift make --no-print-directory scan-shift LEVEL=tce_top_eco1
+step eco_reset_xcheck make --no-print-directory reset-xcheck XCHECK_RTL_DIR=build/tce_top_eco1/src/rtl \
+  XCHECK_DIR=build/tce_top_eco1/xcheck
+
 # List the hand-off files of a release with their sizes and checksums
 if [ "$release" -eq 1 ]; then
   step manifest python3 scripts/manifest.py build/release/manifest.txt \
-    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff
+    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff tce_top_eco1=build/tce_top_eco1/handoff
   if [ -f build/release/manifest.txt ]; then
     cat build/release/manifest.txt
   fi
 fi
 
-# Print both verdicts and the count of steps
-# Only a pass of both levels is signed off; an open verdict still fails here.
-verdicts=$(grep -h "^SIGNOFF" "$log_dir/tile_signoff.log" "$log_dir/top_signoff.log")
+# Print the verdicts and the count of steps
+# Only a pass of every level is signed off; an open verdict still fails here.
+verdicts=$(grep -h "^SIGNOFF" "$log_dir/tile_signoff.log" "$log_dir/top_signoff.log" "$log_dir/eco_signoff.log")
 echo "$verdicts"
-if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 2 ]; then
+if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 3 ]; then
   echo "FAIL not every level signs off"
   failed=$((failed + 1))
 fi

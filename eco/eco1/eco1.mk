@@ -66,3 +66,14 @@ $(BUILD_DIR)/keys/eco.key: $(ECO1_PATCH_DATA) | $(output_detail_route)
 $(BUILD_DIR)/keys/eco.key: private LAYOUT_INPUTS += $(ECO1_PATCH_DATA) $(BUILD_DIR)/start_chains.txt
 
 endif
+
+# Pictures of the changed region, the east end zone, before and after the ECO
+ECO1_PICTURE_AREA := 545 0 600.372 171.18
+.PHONY: eco1-pictures
+eco1-pictures:
+	@for side in before:$(ECO1_START_DIR)/final.def after:build/$(ECO_LEVEL)/final.def; do \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$${side#*:} IMAGE_FILE=runs/$(ECO_LEVEL)_region_$${side%%:*}.png \
+	    IMAGE_HIDE_SUPPLY=1 IMAGE_RESOLUTION=0.2 IMAGE_AREA="$(ECO1_PICTURE_AREA)" \
+	    openroad -exit -no_splash flow/image.tcl > build/$(ECO_LEVEL)/logs/picture_$${side%%:*}.log 2>&1 || exit 1; \
+	  echo "wrote runs/$(ECO_LEVEL)_region_$${side%%:*}.png"; \
+	done
