@@ -4,7 +4,7 @@ BENCH_POPPY_DIR ?= $(BENCH_DIR)/poppy
 BENCH_POPPY_FLAGS ?= --threads 1
 
 # Write the file lists from the sources and run lists of tb/bench.mk
-$(BENCH_POPPY_DIR)/%.f: tb/tce_%_tb.sv $(BENCH_RTL) tb/bench.mk tools/bench.mk
+$(BENCH_POPPY_DIR)/%.f: $(BENCH_TB_DIR)/tce_%_tb.sv $(BENCH_RTL) tb/bench.mk tools/bench.mk
 	@mkdir -p $(BENCH_POPPY_DIR)
 	printf '%s\n' --timescale 1ns/1ps $(BENCH_INCLUDES) $(BENCH_RTL) $< > $@
 
