@@ -398,3 +398,169 @@ MUTANT_THREADS=2``.
 
 All four mutants therefore stay listed as survivors. Their reasons in the sections above
 are still arguments that rest on reasoning and simulation, and none was proved.
+
+Mutants of the release 1.1 stream reader
+----------------------------------------
+
+Release 1.1 replaces the stream reader's spare register with a three-entry FIFO. The whole
+sign-off of ``tce_top_eco1`` draws its 50 mutants over every module, and only two of them
+fell in the reader. To draw them in the reader alone, you run the mutant check from the
+project's root with a configuration of your own, kept outside the repository:
+
+.. code-block:: toml
+
+   include = ["signoff/tce_top_eco1.toml"]
+   name = "tce_top_eco1_reader"
+
+   [[mutants.keep]]
+   module = "tce_feeder"
+   reason = "tile feeder, unchanged from release 1.0"
+
+.. code-block:: sh
+
+   signoff run tce_top_eco1_reader.toml --only mutants -j 4 --out build/signoff/mut_reader
+
+The configuration keeps the nine modules that the top instantiates besides the reader
+(``tce_reset_sync``, ``tce_reset_stage``, ``tce_row_hop``, ``tce_stream_writer``,
+``tce_feeder``, ``tce_collector``, ``tce_fifo``, ``tce_sram_256x128`` and ``tce_tile``), each
+with the reason that it is unchanged from release 1.0. Sign-off refuses an entry for the top
+(``[[mutants.keep]] cannot name the top``), so mutants still fall on the top's wiring. It
+also fails an entry for each of the 17 modules inside the tile (``the design has 0
+instances of this module``), because a kept module is read as a black box and the tile's
+own modules are then never instantiated. Of the 50 mutants of the default draw, 39 fall in
+the reader and 11 on the top's wiring. Two more draws (``--seed 1`` and ``--seed 2``) were
+run the same way, with 44 and 45 in the reader.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Run
+     - Drawn
+     - Caught
+     - Proved equivalent
+     - Survived
+   * - default, before
+     - ``build/signoff/mut_reader``
+     - 50
+     - 48
+     - 0
+     - 2
+   * - default, after
+     - ``build/signoff/mut_reader_after``
+     - 50
+     - 48
+     - 0
+     - 2
+   * - ``--seed 1``, before
+     - ``build/signoff/mut_reader_seed1``
+     - 51
+     - 47
+     - 1
+     - 3
+   * - ``--seed 1``, after
+     - ``build/signoff/mut_reader_seed1_after``
+     - 51
+     - 48
+     - 1
+     - 2
+   * - ``--seed 2``, before
+     - ``build/signoff/mut_reader_seed2``
+     - 50
+     - 49
+     - 0
+     - 1
+   * - ``--seed 2``, after
+     - ``build/signoff/mut_reader_seed2_after``
+     - 50
+     - 49
+     - 0
+     - 1
+
+"After" means after the bench changes below. Every run passed the check, at 28 of 30 overall
+and 20 of 20 in control for the default draw. The mutant that sign-off proved equivalent in
+the ``--seed 1`` draw is bit 1 of ``fifo_read`` stuck at 0 in the head select of
+``fifo_head_last``, and it was replaced by another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Verdict
+   * - ``tce_stream_reader.v:101``, the reset of ``stage1_valid`` lost (default 16)
+     - cannot change an output while ``rst_n`` meets its minimum length, see below
+   * - ``tce_top.v:656``, ``rst_n`` of ``u_credit_hop0`` stuck at 1 (default 22)
+     - outside the reader, and cannot change an output for the same reason
+   * - ``tce_stream_reader.v:198``, the reset of ``fifo_write`` lost (``--seed 1``, 95)
+     - caught by ``test=reset_min,seed=2`` after the bench change
+   * - ``tce_stream_reader.v:73``, ``read_request[0]`` stuck at 1 (``--seed 1``, 6)
+     - changes only the pins of the first output SRAM and ``m_axis_tdata`` while
+       ``m_axis_tvalid`` is low
+   * - ``tce_stream_reader.v:73``, ``read_select`` stuck at 0 in ``!read_select``
+       (``--seed 2``, 9)
+     - as the mutant above
+   * - ``tce_top.v:49``, the clock of ``u_reset_branch_east`` inverted (``--seed 1``, 11)
+     - outside the reader, left as a survivor, see below
+
+The reset survivors rest on the reset rule of *SUTTON-TCE interface*, section *Reset*:
+``rst_n`` stays low for at least four edges, and the synchronizer and the two register
+stages pass that length on to every leaf. Without its reset, ``stage1_valid`` takes
+``read_block`` at the first edge of the reset. ``stored_blocks`` is cleared at that edge, so
+``read_block`` is low from then on and the second edge clears ``stage1_valid`` as the reset
+would have done. In between, ``stage1_valid`` reaches only ``room``, which cannot start a
+read with ``stored_blocks`` at zero, and ``stage2_valid`` is held in reset. The credit hop is
+alike: ``u_credit_hop1`` clears its output at the first edge of the reset, so
+``u_credit_hop0`` passes zeros from the second edge on, and the feeder's ``block_returned``
+and ``strip_returned`` ignore the one stale credit because the feeder is in reset at that
+edge too. Only a reset of a single edge at the leaves would show either mutant, and the
+interface does not allow one.
+
+The two read mutants raise the chip enable of the first output SRAM in cycles without a read
+of it. The SRAM model drives ``rd_out`` unknown after every edge without a read, and
+``capture0`` is used only two edges after a real read of that SRAM. The extra read lands one
+edge after the real one, so ``capture0`` still takes the real data. The extra data reaches
+``head_data`` only where the output register loads while ``m_axis_tvalid`` goes low, and the
+interface leaves ``m_axis_tdata`` open in those cycles.
+
+The inverted clock makes the east branch stage load ``sync_rst_n`` on the falling edge, so
+the east half of the engine, the reader included, enters and leaves reset one edge before
+the west half. Read from the RTL, the only change at the ports is ``m_axis_tvalid`` falling
+one edge earlier after ``rst_n`` falls, inside the window that the interface allows. This
+was not simulated on its own beyond sign-off's runs and not proved.
+
+The ``fifo_write`` mutant leaves the write pointer where it stood when the reset came, while
+the read pointer returns to entry 0. The output register takes a block straight from the
+read pipeline while the FIFO is empty, and both pointers then move together, so the pointers
+matter only once blocks wait in the FIFO. No run held the output soon after a reset, and the
+FIFO held blocks after a reset only in stalls that the next reset ended, so those blocks
+never left.
+``test=reset_min`` now holds ``m_axis_tready`` low for 48 edges when the first block after
+each reset appears, and then raises it for 8 edges. The first blocks after a reset leave
+four cycles apart, so the hold fills the output register and the FIFO behind it. The run
+requires that at least one hold let 4 or more blocks out back to back, and 4 of 7 did in
+both seeds. With the hold cut to one edge that check fails:
+
+.. code-block:: text
+
+   ERROR cycle 5370: 0 of 7 output holds after a reset let 4 or more blocks out back to back
+
+A copy of the patched RTL without the reset of ``fifo_write`` passes all twelve runs of the
+old bench and fails both ``test=reset_min`` runs of the new one:
+
+.. code-block:: text
+
+   ERROR cycle 919: block 17: got data fec8ec96c96397411f1bffa518861640 keep ffff last 0 user 28, model data 00000000000000000aabbff53a647062 keep 00ff last 1 user 21
+
+A copy without the reset of ``fifo_read`` does the same. The stream reader unit test also
+gained a scenario that does not depend on where the pointers stand. It resets the reader,
+passes one block (then two) through the FIFO, resets it again and sends six blocks behind a
+held output. A pointer that the reset missed then differs from the other in at least one of
+the two passes. The old unit test missed the ``fifo_read`` copy, and the new one fails it in
+both passes (``FAIL block in order with its labels at cycle 14672``). The ``fifo_write`` copy
+fails the new scenario after one block, and an earlier reset scenario as well.
+
+With the released RTL, ``make bench-top LEVEL=tce_top_eco1 BENCH_JOBS=4`` passed all twelve
+runs in 9 s of simulation (42 s with the build), and the same twelve runs passed in the
+other simulator that ``tools/`` lists. The unit test passed in both simulators.
+Coverage and sign-off's netlist simulation (``gatesim``) were not run on the new bench, and
+none of the verdicts above was proved with a formal tool.

@@ -1,10 +1,26 @@
 Output drain ECO: the stream reader unit test holds the reader to one block a cycle
 --- a/tests/unit/tce_stream_reader/tb_tce_stream_reader.sv
 +++ b/tests/unit/tce_stream_reader/tb_tce_stream_reader.sv
-@@ -189,7 +189,48 @@
+@@ -189,7 +189,64 @@
          $display("  %0d blocks sent", received);
      endtask
  
++    // Reset the reader with the early stage one edge ahead, as the engine does, and drop the blocks in flight
++    task automatic reset_reader();
++        @(negedge clk);
++        early_rst_n = 1'b0;
++        @(negedge clk);
++        rst_n = 1'b0;
++        pending.delete();
++        expected.delete();
++        outstanding = 0;
++        written = 0;
++        repeat (3) @(negedge clk);
++        early_rst_n = 1'b1;
++        @(negedge clk);
++        rst_n = 1'b1;
++    endtask
++
 +    // Count the reads at the SRAM pins, and the edges at which the next read could not go
 +    // A write takes the SRAM of the next read at a collision. A read is starved while every
 +    // block written since the first write has been read.
@@ -50,7 +66,7 @@ Output drain ECO: the stream reader unit test holds the reader to one block a cy
  
      // Stop a run that hangs
      initial begin
-@@ -212,12 +253,21 @@
+@@ -212,12 +269,21 @@
  
          $display("Scenario streaming, ready high");
          first_cycle = cycle;
@@ -73,3 +89,28 @@ Output drain ECO: the stream reader unit test holds the reader to one block a cy
  
          $display("Scenario random ready and writes, past the 512-block wrap");
          ready_percent = 30;
+@@ -264,6 +330,24 @@
+         end
+         wait_drained("after reset");
+ 
++        // Pass one and then two blocks through the FIFO before a reset, so that its pointers stand
++        // away from entry 0 when the reset comes. A pointer that the reset missed then differs from
++        // the other in at least one of the two, and the blocks behind the held output leave out of order.
++        for (integer offset = 1; offset <= 2; offset = offset + 1) begin
++            $display("Scenario reset with the FIFO pointers at entry %0d", offset);
++            reset_reader();
++            ready_percent = 100;
++            add_strip(1'b1, offset, 8'h40 + 8'(offset));
++            wait_drained($sformatf("%0d blocks before the reset", offset));
++            reset_reader();
++            ready_percent = 0;
++            add_strip(1'b0, 6, 8'h50 + 8'(offset));
++            repeat (24) @(posedge clk);
++            check(m_axis_tvalid, "block waiting behind the held output");
++            ready_percent = 100;
++            wait_drained($sformatf("full FIFO after a reset at entry %0d", offset));
++        end
++
+         $display("%0d passed, %0d failed", passed, failed);
+         if (failed != 0) begin
+             $fatal(1, "stream reader test failed");

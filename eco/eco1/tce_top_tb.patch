@@ -1,7 +1,7 @@
 Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain in the engine bench
 --- a/tb/tce_top_tb.sv
 +++ b/tb/tce_top_tb.sv
-@@ -34,6 +34,21 @@
+@@ -34,6 +34,29 @@
    // Time for a block started just before the last one left to come out too
    localparam integer DRAIN_CYCLES = BLOCK_CYCLES + 16 + RESULT_LIMIT;
    localparam integer IDLE_LIMIT = 8000;
@@ -20,10 +20,18 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
 +  localparam integer READY_STEADY = 0;
 +  localparam integer READY_TOGGLE = 1;
 +  localparam integer READY_RANDOM = 2;
++
++  // Output hold after each reset of test=reset_min
++  // The first blocks after a reset leave four cycles apart, so a hold of HOLD_EDGES fills the output
++  // register and the reader's FIFO behind it. m_axis_tready is then high for FLUSH_EDGES edges, and
++  // FLUSH_BLOCKS transfers back to back show that the FIFO was full.
++  localparam integer HOLD_EDGES = 48;
++  localparam integer FLUSH_EDGES = 8;
++  localparam integer FLUSH_BLOCKS = 4;
    localparam integer FILL_BLOCKS = 16;
    localparam integer MAX_ERRORS_SHOWN = 20;
  
-@@ -158,9 +173,24 @@
+@@ -158,9 +181,32 @@
    logic [152:0] sample_m_word;
    bit waiting_block;
    logic [152:0] waiting_word;
@@ -46,10 +54,18 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
 +  integer stalls_released;
 +  bit drain_figure_done;
 +  bit ready_phase;
++
++  // Output hold after a reset
++  integer hold_reset;
++  integer hold_edges_left;
++  integer flush_edges_left;
++  integer flush_blocks;
++  integer holds_started;
++  integer holds_full;
  
    // Draw random numbers from one generator for each process, so that every simulator draws the same
    localparam integer DRIVER = 0;
-@@ -318,16 +348,6 @@
+@@ -318,16 +364,6 @@
      // until the handshakes have cleared.
      if (m_fire && released && !(rst_n === 1'b0 && low_edges >= RESET_FALL_EDGES)) begin
        last_activity_cycle = cycle;
@@ -66,7 +82,7 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
        if (block_pointer >= block_limit) begin
          report_error($sformatf("block not in the model's output: data %h keep %h last %b user %h",
                                 sample_m_word[127:0], sample_m_word[143:128],
-@@ -355,15 +375,42 @@
+@@ -355,15 +391,69 @@
      end
  
      // Note a block left waiting at this edge
@@ -112,10 +128,37 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
 +          close_drain();
 +        end
 +      end
++    end
++
++    // Hold the output once after each reset of test=reset_min, then take the blocks back to back
++    // The FIFO pointers then start from the reset, so a pointer that the reset missed sends a block
++    // out of order.
++    if (rst_n !== 1'b1) begin
++      hold_edges_left = 0;
++      flush_edges_left = 0;
++    end else if (hold_edges_left > 0) begin
++      hold_edges_left = hold_edges_left - 1;
++      if (hold_edges_left == 0) begin
++        flush_edges_left = FLUSH_EDGES;
++        flush_blocks = 0;
++      end
++    end else if (flush_edges_left > 0) begin
++      flush_blocks = flush_blocks + (m_fire ? 1 : 0);
++      flush_edges_left = flush_edges_left - 1;
++      if (flush_edges_left == 0) begin
++        $display("cycle %0d: %0d blocks in the %0d edges after the output hold that followed reset %0d",
++                 cycle, flush_blocks, FLUSH_EDGES, hold_reset);
++        holds_full = holds_full + (flush_blocks >= FLUSH_BLOCKS ? 1 : 0);
++      end
++    end else if (test_name == "reset_min" && hold_reset != reset_number && reset_seen
++                 && high_edges > RESET_RISE_EDGES && sample_m_valid) begin
++      hold_reset = reset_number;
++      hold_edges_left = HOLD_EDGES;
++      holds_started = holds_started + 1;
      end
  
      if (cycle > cycle_limit) begin
-@@ -393,6 +440,14 @@
+@@ -393,6 +483,21 @@
      end
      m_axis_tready = !stall_output && chance(DRIVER, ready_percent);
  
@@ -127,10 +170,17 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
 +      m_axis_tready = !stall_output && chance(DRIVER, 50);
 +    end
 +
++    // Hold and then flush the output after a reset
++    if (hold_edges_left > 0) begin
++      m_axis_tready = 1'b0;
++    end else if (flush_edges_left > 0) begin
++      m_axis_tready = !stall_output;
++    end
++
      #(period_ns / 4.0);
      sample_s_valid = s_axis_tvalid;
      sample_s_user = s_axis_tuser;
-@@ -492,6 +547,78 @@
+@@ -492,6 +597,78 @@
      check(rate <= limit, $sformatf("block rate %.2f cycles, limit %.2f", rate, limit));
    endtask
  
@@ -209,7 +259,7 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
    // Compare the output edges of each timed segment with those of the first, counted from the rise of rst_n
    // The engine must behave after any reset exactly as after power-up, so equal input gives equal timing.
    task automatic compare_timing();
-@@ -565,6 +692,7 @@
+@@ -565,6 +742,7 @@
      integer trigger;
      integer delay;
      integer waits_before;
@@ -217,7 +267,7 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
  
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
-@@ -632,9 +760,22 @@
+@@ -632,9 +810,28 @@
      packet_wait_edges = 0;
      ready_edges_since_beat = 0;
      waiting_block = 1'b0;
@@ -239,19 +289,25 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
 +    stalls_released = 0;
 +    drain_figure_done = 1'b0;
 +    ready_phase = 1'b0;
++    hold_reset = 0;
++    hold_edges_left = 0;
++    flush_edges_left = 0;
++    flush_blocks = 0;
++    holds_started = 0;
++    holds_full = 0;
      sample_s_valid = 1'b0;
      sample_s_user = 1'b0;
      sample_s_ready = 1'b0;
-@@ -719,7 +860,17 @@
+@@ -719,7 +916,17 @@
                            segment, packet_wait_edges - waits_before));
          end
          if ((flags & RESET_IN_STALL) == 0) begin
 +          open_drain();
-           stall_output = 1'b0;
++          stall_output = 1'b0;
 +        end else if (test_name == "reset_traffic") begin
 +          // Release the output and reset once a quarter to a half of the held blocks are out
 +          open_drain();
-+          stall_output = 1'b0;
+           stall_output = 1'b0;
 +          target = block_pointer + drain_held / 4 + random_below(CONTROL, drain_held / 4 + 1);
 +          wait_blocks(target);
 +          check(drain_open && block_pointer < segment_block_start + drain_held,
@@ -260,7 +316,7 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
          end else begin
            repeat (random_below(CONTROL, 3 * BLOCK_CYCLES)) @(posedge clk);
          end
-@@ -769,6 +920,14 @@
+@@ -769,6 +976,18 @@
      end
      compare_timing();
  
@@ -270,6 +326,10 @@ Output drain ECO: drain timing, m_axis_tready patterns and a reset in mid-drain 
 +                    drains_cut, drains_opened));
 +    if (test_name == "narrow_stall") begin
 +      check(drain_figure_done, "drain of the full output buffer timed");
++    end
++    if (test_name == "reset_min") begin
++      check(holds_full > 0, $sformatf("%0d of %0d output holds after a reset let %0d or more blocks out back to back",
++                                      holds_full, holds_started, FLUSH_BLOCKS));
 +    end
 +
      // Show that the packet cases whose outcome the block compare checks did occur
