@@ -6,10 +6,12 @@ who had only the requirements and the plan. They worked concrete cases through i
 reported only faults that they could show. A second reading of the plan against the
 requirements added SR-1 and SR-2. SR-3 was found while the tile schedule was built, and SR-4
 in the first placement of the top. DR-11 to DR-14 were found when the engine was rebuilt at
-``LANES`` = 1, and DR-15 in a review of commit ``da2bf24``.
+``LANES`` = 1, and DR-15 in a review of commit ``da2bf24``. DR-16 to DR-20 were found in
+the plan of the output drain change of release 1.1.
 Each fault up to SR-4 is fixed in *SUTTON-TCE plan* and
 *SUTTON-TCE interface*, DR-11 to DR-15 in the outlines, the plan, the lane header,
-testbenches and scripts, and the last column names the test or run that covers it.
+testbenches and scripts, DR-16 to DR-20 in the ECO level's patches, scripts and sign-off
+configuration, and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,56 @@ testbenches and scripts, and the last column names the test or run that covers i
        and the assertion all take 399 from the header.
      - the tile bench's result-step check and the engine's ``latency_within_limit``
        assertion, both seen to fail with a header copy of 329; ``make unit``
+   * - DR-16
+     - A read issued in cycle t reaches the output register at edge t+3. With the room
+       decision taken from registered state and three blocks of storage with the output
+       register, cycles 0 to 2 read and cycle 3 finds three blocks held and reads nothing,
+       so 512 blocks drain in about 683 cycles. Counting the same cycle's send instead
+       puts ``m_axis_tready`` on the SRAM enables.
+     - serious
+     - Four blocks of storage with the output register: a three-entry FIFO, with a read
+       while fewer than four blocks are held in the two pipeline stages, the FIFO and the
+       output register. ``m_axis_tready`` moves only the FIFO's read pointer, its count and
+       the output register's enable.
+     - the engine bench's drain check in ``test=narrow_stall``: 528 cycles for the full
+       buffer against a bound of 532 (512 cycles, two for each of the 8 collector writes
+       in the window, a fill of 4); seen to fail with 693 cycles on a reader with room for
+       three blocks, and with 1,054 on the release 1.0 RTL. Sign-off goal
+       ``bench_drain_cycles``
+   * - DR-17
+     - The top's design description lists twelve bench runs, the most that sign-off
+       allows, so a new drain run fails the ECO level's design check.
+     - serious
+     - The drain measurement sits in the existing ``narrow_stall`` run (24-block strips),
+       with ``m_axis_tready`` toggling and random drains there and a reset in mid-drain in
+       ``reset_traffic``.
+     - sign-off's design and bench checks of ``tce_top_eco1`` (twelve runs); the drain
+       check seen to fail on the release 1.0 RTL
+   * - DR-18
+     - ``runs/signoff.csv`` has no rows for ``tce_top_eco1``, so the level's first whole
+       run fails its record check, and ``make release`` never records.
+     - minor
+     - The ECO level's first whole sign-off ran with ``--record`` and its rows are
+       committed.
+     - the record check of the release run
+   * - DR-19
+     - The top's scan shift traces the netlist against the chain file of ``tce_top`` and
+       refuses a flop that the file lacks, and an odd count of inserted flops flips the
+       recorded inversion of every flop after them. The hand-off would ship the stale file.
+     - minor
+     - The ECO stage writes its own chain file with positions and inversions, spreads the
+       new flops over the four chains within one flop of each other in the east part, and
+       the scan shift and the hand-off read that file.
+     - ``make scan-shift LEVEL=tce_top_eco1`` on the routed netlist (8,014 bits), which
+       refuses the release 1.0 chain file (1,761 traced flops differ); the placed check
+       ``make check LEVEL=tce_top_eco1``
+   * - DR-20
+     - About 300 new scan flops add about 150 fF of clock pins, which one BUFx12 leaf
+       drives at about 137 ps transition at TT, above the 60 ps clock-pin slew that
+       sign-off applies.
+     - minor
+     - The new flops are shared over the stream reader's own 25 clock leaves, nearest
+       first, each taking back the sinks it loses and at most 20 fF more. No leaf buffer
+       is added.
+     - sign-off's electrical check (slew) and the ``[frozen]`` clock_tree check of
+       ``tce_top_eco1``

@@ -29,6 +29,9 @@ folders and prints a manifest of their files with their sizes and SHA-256 sums.
      - abstract: outline, pins and blockages
    * - ``tce_top_ss.lib``, ``tce_top_ff.lib``, ``tce_top_tt.lib``
      - timing models at SS, FF and TT, written from the routed layout in ``func``
+   * - ``tce_top_shift_ss.lib``, ``tce_top_shift_ff.lib``
+     - timing models at SS and FF, written from the routed layout in ``shift``, for test-mode
+       timing
    * - ``tce_top.v``
      - netlist for timing and simulation, without fill and tap cells
    * - ``tce_top.lvs.v``
@@ -51,6 +54,82 @@ and the register it is counted from named with ``-reference_pin``. Each exceptio
 analysis carries its reason as a comment. ``make handoff`` checks that they give the
 level's worst setup slack at SS and worst hold slack at FF within 1 ps of the flow's own
 timing, and prints both.
+
+Your test-mode timing reads ``tce_top_shift_ss.lib`` and ``tce_top_shift_ff.lib``. They are
+written as the ``func`` models are, one corner a session from the routed layout with the
+clock propagated and extracted wires, but with the ``shift`` constraints. That mode runs
+``clk`` at 10 ns and holds no port by case analysis, so the models have setup and hold arcs
+from ``scan_en`` and every ``scan_in`` to the rising edge of ``clk``, and late and early
+clock-to-output arcs to every ``scan_out``. Their setup arcs leave out the mode's clock
+uncertainty, which your own constraints add.
+
+The Liberty models of both levels, ``func`` and ``shift``, carry the 5% OCV derates of the
+constraints and the flow's sign-off factors on their setup and hold arcs, but not on their
+clock-to-output arcs. The late clock-to-output tables are therefore earlier than the
+signed-off timing, and the early tables are later, by the amounts below. The ``shift``
+figures are those that ``make handoff`` prints for the four ``scan_out`` ports. The ``func``
+figures cover all outputs and come from the same comparison with ``report_checks``, run once
+on the release views outside ``make handoff``. In that run the setup arcs of all inputs but
+``rst_n`` agreed with the signed-off timing within 1.7 ps, and the hold arcs within 0.01 ps.
+
+.. list-table:: Clock-to-output arcs of the models against the signed-off timing, on the layouts of runs tile-4 and top-7
+   :header-rows: 1
+
+   * - Model
+     - Corner
+     - Late arcs earlier by (ps)
+     - Early arcs later by (ps)
+   * - ``tce_top`` ``func``, all outputs
+     - SS
+     - 37.3 to 59.2
+     - 26.2 to 30.2
+   * - ``tce_top`` ``func``, all outputs
+     - FF
+     - 20.8 to 30.1
+     - 15.6 to 17.2
+   * - ``tce_top`` ``shift``, ``scan_out``
+     - SS
+     - 41.4 to 48.2
+     - 27.3 to 28.4
+   * - ``tce_top`` ``shift``, ``scan_out``
+     - FF
+     - 23.4 to 25.6
+     - 15.9 to 16.4
+   * - ``tce_tile`` ``func``, all outputs
+     - SS
+     - 8.3 to 11.7
+     - 20.0 to 24.8
+   * - ``tce_tile`` ``func``, all outputs
+     - FF
+     - 5.4 to 7.0
+     - 11.4 to 13.4
+   * - ``tce_tile`` ``shift``, ``scan_out``
+     - SS
+     - 8.6 to 10.6
+     - 20.0 to 23.6
+   * - ``tce_tile`` ``shift``, ``scan_out``
+     - FF
+     - 5.3 to 6.7
+     - 11.4 to 12.5
+
+Your timing must add what the clock-to-output arcs leave out. On each path that starts at
+an engine output, add the largest late figure of the corner to the arrival for setup, and
+subtract the largest early figure for hold (59.2 ps and 30.2 ps at SS, 30.1 ps and 17.2 ps
+at FF for the ``func`` model). A derate of 5% on the engine's arcs is not enough, because
+the sign-off factors make up part of the gap. You can instead time these paths from
+``tce_top.v``, ``tce_top.spef`` and the SDC of the mode, which give the signed-off figures.
+The setup and hold arcs need nothing added. The top's own flow reads the tile's ``func``
+models, so its timing of the paths that leave a tile had the tile's gaps. The flat timing
+check (``make flat-timing``) times these paths from the tiles' netlists and parasitics.
+
+``make handoff`` compares each ``shift`` model with ``report_checks`` of the same layout in
+``shift``, prints each comparison, and fails when an arc is missing or a figure differs by
+more than 2 ps. The setup of ``scan_en`` and each ``scan_in`` is compared with the
+signed-off timing, and their hold arcs must be present. Both clock-to-output arcs of each
+``scan_out`` are compared with the signed-off timing as the model holds it, which is with the
+sign-off factor on late data left out and the derate divided out, and the gap to the
+signed-off figure is printed but not judged. On the layouts of runs tile-4 and top-7 all
+setup figures agreed within 0.01 ps and all clock-to-output figures within 0.9 ps.
 
 Outline, pins and layers
 ------------------------
@@ -224,9 +303,10 @@ Timing model
 * the insertion delay of ``clk`` to the registers (minimum and maximum clock tree path),
   its minimum period and minimum pulse width.
 
-There are no combinational arcs, and ``scan_en`` has no arc, because the models are written
-in ``func``, where it is held at 0. Setup and hold are counted at the ``clk`` pin and
-therefore include the insertion delay.
+There are no combinational arcs. ``scan_en`` has no arc in these models, because they are
+written in ``func``, where it is held at 0, but the shift models ``tce_top_shift_ss.lib`` and
+``tce_top_shift_ff.lib`` have its setup and hold arcs. Setup and hold are counted at the
+``clk`` pin and therefore include the insertion delay.
 
 .. list-table:: Examples at the smallest load and input slew, from the views of run top-7
    :header-rows: 1
@@ -248,16 +328,47 @@ therefore include the insertion delay.
      - 366.0 and 309.3
 
 The SRAM timing inside the model rests on the fakeram's typical view, derated by 10% in
-place of the 5% of the other cells, so it is an estimate. Shift timing of ``scan_en`` is
-not in the model. Use the netlist, the SPEF and ``tce_top_shift.sdc`` for it.
+place of the 5% of the other cells, so it is an estimate. Shift timing of ``scan_en`` is in
+the shift models, which are described under *Hand-off views*.
 
 Power
 -----
 
-On the workload of the top testbench (full-rate BC7 and BC1 strips, one block every 50
-cycles), the engine takes 110.4 mW at the typical corner, of which each tile takes 6.33 mW
-and each SRAM is assumed at 6 mW (runs top-7 and tile-4). Leakage at SS is about seven
-times that at TT.
+The engine's sign-off gives 110.4 mW at the typical corner on the workload run of the top
+testbench (``test=workload``, 761 blocks in strips of 1 to 128 blocks, BC1 and BC7 in turn,
+at one block every 50 cycles). The figures below are from the power report of the top's
+sign-off of run top-7, whose layout release 1.0 reproduced, and the tile's figure from the
+tile's sign-off of run tile-4.
+
+.. list-table:: Power of the engine at TT
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Workload of the figure
+   * - Eight tiles
+     - 8 x 6.33 = 50.6
+     - the tile's own sign-off, on the tile bench's ``test=spaced`` run (one block every
+       400 cycles)
+   * - Six SRAMs
+     - 6 x 8.82 = 52.9
+     - 6.0 mW assumed for each SRAM in the sign-off limits, plus 2.82 mW that the
+       fakeram's typical Liberty view gives on the engine's workload
+   * - Macros in all
+     - 103.5
+     - the two rows above
+   * - The top's own cells
+     - 6.9
+     - the engine's workload: 2.3 mW clock, 4.2 mW sequential, 0.4 mW combinational
+   * - Engine
+     - 110.4
+     - the engine's workload
+
+The top's sign-off does not simulate the tiles on the engine's workload. It counts each tile
+at the figure of the tile's own sign-off, whose workload gives the tile one block every 400
+cycles, the rate at which the engine's workload feeds each of its eight tiles. The report's
+leakage of 0.8 mW covers the top's own cells and the SRAMs' Liberty view, and 0.77 mW of it
+is the SRAMs'.
 
 Replacing the SRAMs
 -------------------

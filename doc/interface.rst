@@ -221,9 +221,7 @@ input strip. Nothing is lost or reordered in any case.
 
 ``s_axis_tready`` is low exactly when the next texel beat could not be stored, so it falls
 on the first beat that finds its ring word occupied or the strip queue full, and a
-configuration packet that arrives while it is low waits like any other beat. Once
-``m_axis_tready`` rises again after a stall, the engine sends at most one block every two
-cycles on average until the output buffer is empty. Two blocks may go out back to back.
+configuration packet that arrives while it is low waits like any other beat.
 
 These capacities set how long ``m_axis_tready`` can stay low before the source is held
 back. At one block every 50 cycles (``LANES`` = 1), a source that keeps up with the engine
@@ -232,6 +230,20 @@ cycles more, so ``s_axis_tready`` falls after 38,400 cycles (38.4 us at 1.0 GHz)
 of 16 blocks or more. For other widths the time is 50 cycles for each block of both columns
 of the table, 3,200 cycles for 1-block strips. In the other direction, input rings that are
 full keep the engine busy for 12,800 cycles while the source sends nothing.
+
+Once ``m_axis_tready`` rises again after a stall, the engine sends a block at every edge at
+which ``m_axis_tready`` is high until the output buffer is empty. It may miss such an edge
+only while its stream reader refills (at most 4 edges in a drain) and once for each block
+that the collector writes during the drain, because that write takes the output SRAM of the
+next read. In the engine bench's ``narrow_stall`` run (``make bench-top
+LEVEL=tce_top_eco1``) a full buffer of 512 blocks drains in 528 cycles with
+``m_axis_tready`` high, sending 520 blocks, 8 of which were written during the drain.
+
+Release 1.0 drained at one block every two cycles on average, so the same backlog held your
+port on ``m_axis`` for about 1,024 cycles (1,054 in the same run on the release 1.0 RTL).
+Release 1.1 changes nothing else that you can see. The ports, pins, clock, reset, block
+order, ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser``, the latency and the
+throughput are those of release 1.0, and every block is the same bit for bit.
 
 Throughput and latency
 ----------------------
@@ -331,6 +343,15 @@ table says so.
        ``m_axis_tready`` stays low. Once ``m_axis_tready`` rises, every block comes out in
        input order, and ``s_axis_tready`` rises again once blocks have left and their ring
        words are free.
+   * - ``m_axis_tready`` high after a stall while the collector writes the output SRAM
+       that the next read needs
+     - The write goes first and the read waits a cycle, so the drain may miss one edge for
+       each such write, and at most 4 more while the stream reader refills, as section *Flow
+       control and capacity* gives. Every block still comes out once and in input order. The
+       drain timing of the engine bench checks this for every released output stall, with
+       ``m_axis_tready`` high, toggling every cycle or high at random in
+       ``test=narrow_stall``, and with a reset in the middle of a drain in
+       ``test=reset_traffic`` (``make bench-top LEVEL=tce_top_eco1``).
    * - ``rst_n`` falling during traffic
      - The reset wins over every request. The engine discards every beat and packet
        accepted before it and every block not yet sent, as section *Reset* gives. A block

@@ -38,7 +38,8 @@ path through the row has the same number of registers.
 The collector at the east end writes block *n* into ``u_out_ram<n mod 2>`` at address
 (*n* / 2) mod 256. Writes always win a macro, because the result bus cannot stall. The
 stream reader reads the blocks in order and sends them through a skid buffer, taking
-``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` from the strip records.
+``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` from the strip records. Release 1.1
+deepens the skid buffer to a FIFO of three entries (section *Release 1.1: output drain*).
 
 Encoding algorithm
 ------------------
@@ -289,6 +290,10 @@ strip (run top-7).
      - 600.372 x 171.180
      - 102,772
      - the tile row, its channels and the two end zones
+   * - ``tce_top_eco1``
+     - 600.372 x 171.180
+     - 102,772
+     - the routed ``tce_top`` of release 1.0, which the ECO keeps
 
 Timing budgets
 --------------
@@ -426,8 +431,108 @@ was reopened for these changes:
        synthesized netlists are unchanged.
      - a review of ``da2bf24``, which found the plan's limit of 399, the header's 409 and
        the assertion's 425 in disagreement
+   * - release 1.1
+     - the stream reader's spare register becomes a FIFO of three entries, in a patch that
+       the level ``tce_top_eco1`` applies to a copy of the RTL (section *Release 1.1: output
+       drain*)
+     - after an output stall release 1.0 sent one block every two cycles, so a backlog of
+       512 blocks held the SoC's fabric port for about 1,024 cycles. The drain timing of the
+       engine bench fails on the release 1.0 RTL (1,054 cycles against a limit of 548).
 
 The new lane count called for no RTL timing fix. The trial synthesis estimated -208 ps of
 worst slack, but the placed tile met setup at SS by +12.5 ps with scan flops, clock gates,
 5% OCV and 30 ps of uncertainty, within 5% of the period (run record *Rebuild at one lane a
 tile*).
+
+Release 1.1: output drain
+-------------------------
+
+Release 1.1 changes one function. After an output stall the engine drains its output
+buffer at one block a cycle, less one cycle for each collector write that takes the SRAM of
+the next read (*SUTTON-TCE interface*, section *Flow control and capacity*). The ports,
+pins, clock, reset, block order, the ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser``
+labels, the latency and the throughput of one block every 50 cycles are those of release
+1.0.
+
+In release 1.0 the stream reader (``u_reader``) issues an SRAM read only while fewer than two
+blocks are in its two-stage read pipeline, its output register and its one spare register.
+After a stall it therefore sends one block every two cycles on average, and a backlog of 512
+blocks holds the SoC's 128-bit fabric port for about 1,024 cycles instead of 512.
+
+Release 1.1 replaces the spare register by a FIFO of three entries (``entry_data0`` to
+``entry_data2`` with their ``entry_wide``, ``entry_last`` and ``entry_user`` bits,
+``fifo_write``, ``fifo_read`` and ``fifo_count``). The read decision counts registered state
+only: the two pipeline stages, the FIFO count and the output valid. A read is issued while
+fewer than four blocks are held. The depth follows from the pipeline. A read issued in cycle
+*t* reaches the output register at edge *t* + 3, so one block a cycle needs four blocks of
+storage: the output register and three FIFO entries. Three blocks would do if the FIFO
+loaded straight from the SRAM outputs, but the reader keeps its capture registers. With
+three blocks of storage and the decision taken from registered state, cycles 0 to 2 read and
+cycle 3 finds three blocks held and reads nothing, so 512 blocks would take about
+512 x 4 / 3 = 683 cycles (DR-16 of *SUTTON-TCE design review*).
+
+Each block from the pipeline is written at the FIFO's write pointer. When the FIFO is empty
+the output register takes the block at once, and the read pointer passes over it at the same
+edge. ``m_axis_tready`` moves only the read pointer, the count and the output register's
+enable. It reaches no SRAM enable or address in the same cycle, so the east port budget of
+400 ps still holds. While blocks wait and ``m_axis_tready`` is high, one block leaves every
+cycle, less one cycle for each collector write that takes the SRAM of the next read, because
+the reader alternates its two output SRAMs block by block. The assertion
+``fifo_no_overflow`` checks that no more than four blocks are held and that the FIFO never
+overflows.
+
+The reference model does not change, because the encoded bits do not. The credits to the
+feeder already carry one block a cycle, so the feeder and the capacities of 512 blocks and
+32 strips stay as they are.
+
+The RTL and the testbenches of release 1.0 stay as they are. The change is a set of patches
+in ``eco/eco1``, for the stream reader, the engine bench and the stream reader's unit test,
+which the level ``tce_top_eco1`` applies to a copy of the sources under
+``build/tce_top_eco1/src``. The level synthesizes the copy and compares the stream reader of
+the two netlists. Registers are matched by name, cones of equal structure are reused, and
+the rest is copied. The ``eco`` stage then applies these edits to a copy of the routed
+release 1.0 top, as a functional ECO:
+
+* New flops are scan flops, spread over the four chains, and the chain file is written anew.
+* New flops take the stream reader's existing clock leaves, each leaf with at most 20 fF of
+  added load.
+* Gates left without a load are removed.
+* New cells are placed among the old ones, which stay locked, and repaired on estimated
+  wires.
+* The changed nets are routed incrementally before the fill and the final views.
+
+``make route LEVEL=tce_top_eco1`` builds the level from the routed release 1.0 top.
+
+``tce_top_eco1`` has its own sign-off configuration, with the same limits as ``tce_top``. Its
+``[frozen]`` table starts from the routed release 1.0 top and keeps its ports, pins, pin
+order, outline, placement and clock tree. Its goals bound the drain and the size of the
+change.
+
+.. list-table:: Goals of ``tce_top_eco1``
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derived from
+   * - ``bench_drain_cycles``
+     - at most 532
+     - the full-buffer drain of the engine bench's ``narrow_stall`` run (``make bench-top
+       LEVEL=tce_top_eco1``): 512 cycles, two cycles for each of the 8 blocks that the
+       collector writes during the drain (the read slot that the write takes and the block
+       that it adds), and a fill of 4 edges, 3 from a read to the output register and 1 to
+       the transfer
+   * - ``cells_added``
+     - at most 3,500
+     - the new stream reader logic and the buffers of its repair
+   * - ``cells_removed``
+     - at most 1,200
+     - the removed flops, their dead cones and their buffers
+   * - ``cells_moved``
+     - 0
+     - the old cells stay locked
+   * - ``nets_rerouted``
+     - at most 5,000
+     - the nets of the cells added and removed
+   * - ``bench_cycles_per_block``, ``die_area_um2``
+     - at most 50.0, at most 102,772.0
+     - the limits shared with ``tce_top``

@@ -26,3 +26,18 @@ tce_top,setup_slack_ns,0.073868
 tce_top,synth_cells,9398
 tce_top,timed_endpoints,22368
 tce_top,wire_length_um,169042
+tce_top_eco1,bench_cycles_per_block,50
+tce_top_eco1,bench_drain_cycles,528
+tce_top_eco1,cell_area_um2,2293.61
+tce_top_eco1,core_area_um2,95004.6
+tce_top_eco1,die_area_um2,102772
+tce_top_eco1,excepted_endpoints,4
+tce_top_eco1,exceptions,3
+tce_top_eco1,hold_slack_ns,0.005449
+tce_top_eco1,max_delays_ns,1
+tce_top_eco1,period_ns,1
+tce_top_eco1,power_mw,110.888
+tce_top_eco1,setup_slack_ns,0.068668
+tce_top_eco1,synth_cells,10456
+tce_top_eco1,timed_endpoints,23698
+tce_top_eco1,wire_length_um,181439
