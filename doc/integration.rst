@@ -8,6 +8,66 @@ at its east end. The SoC places two engines. This document gives what you need t
 connect, time and test them. The behaviour at the ports is specified in *SUTTON-TCE
 interface*, and the floorplan, clocking and budgets are derived in *SUTTON-TCE plan*.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is the engine of release 1.0 with one change: after an output stall it drains
+its output buffer at one block a cycle, less one cycle for each block that the collector
+writes into the SRAM of the next read, where release 1.0 sent one block every two cycles
+(*SUTTON-TCE interface*, section *Flow control and capacity*). A full backlog of 512 blocks
+now leaves in 528 cycles in the engine bench's ``narrow_stall`` run, against 1,054 cycles
+for release 1.0. The change is a functional ECO of the stream reader on the routed
+release 1.0 engine, built and signed off as level ``tce_top_eco1``. Its hand-off folder is
+``build/tce_top_eco1/handoff``, with the same file names as the engine's folder of
+release 1.0 (the cell is still ``tce_top``). The tile and its views do not change.
+
+.. list-table:: What changes for the SoC between release 1.0 and 1.1
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Ports, pins, outline, LEF
+     - 299 pins
+     - the same 299 pins, shapes and layers; the LEF pins are checked equal by ``make
+       release``
+   * - Block order, labels, latency, throughput
+     - as in *SUTTON-TCE interface*
+     - unchanged, and every block is the same bit for bit
+   * - Drain after an output stall
+     - one block every two cycles (1,054 cycles for 512 blocks)
+     - one block a cycle less one for each write in the window (528 cycles)
+   * - Views
+     - GDS, LEF, Liberty at SS, FF and TT, netlists, SPEF, SDC, chain file, bumps
+     - the same files written anew from the ECO's layout, and shift-mode Liberty at SS and
+       FF (added at both levels)
+   * - Scan chains
+     - 820, 819, 819 and 818 top flops after the tiles (12,810 to 12,820 a chain)
+     - 886, 886, 886 and 884 top flops (12,876 to 12,886 a chain), new chain file
+   * - Registers of the top
+     - 3,276
+     - 3,542
+   * - Power at TT, engine workload
+     - 110.4 mW
+     - 110.9 mW
+   * - ``m_axis_tready`` setup and hold slack, SS and FF
+     - +25.9 ps and +33.2 ps
+     - +26.6 ps and +5.9 ps
+   * - ``m_axis`` outputs' setup and hold slack, SS and FF
+     - +120.8 ps and +14.7 ps
+     - +94.2 ps and +37.4 ps
+   * - Sign-off slack of the engine, setup at SS and hold at FF
+     - +73.9 ps and +5.4 ps
+     - +68.7 ps and +5.4 ps
+
+The port slacks are the flow's own report of the final stage (runs top-7 and the ECO level
+on commit ``f83c815``), the other figures the sign-off of each level (run record *Output
+drain ECO*). The port budgets of release 1.1 keep the values and the rule of release 1.0:
+they count from the mean clock arrival of the top's registers, which the 266 added
+registers moved, so the SDC names another reference register. The ``s_axis`` inputs,
+which the ECO did not touch, read +16.2 ps of setup slack at SS against +21.3 ps for that
+reason alone.
+
 Hand-off views
 --------------
 
@@ -236,7 +296,7 @@ every clock gate.
    * - Item
      - Value
    * - Chains
-     - 4, of 12,810 to 12,820 flops each
+     - 4, of 12,810 to 12,820 flops each in release 1.0, 12,876 to 12,886 in release 1.1
    * - Order of each chain
      - the eight tiles west to east, then the east end's flops, then the west end's flops
    * - Shift
@@ -251,7 +311,8 @@ every clock gate.
 Keep ``scan_en`` at 0 in functional operation. It is timed in the ``shift`` mode like a data
 input and reaches the last flop 2.48 ns after the clock edge at SS, so it must settle within
 one shift period (run top-7). The flow checked every chain by shifting the routed netlist
-(8,016 bits compared, ``make scan-shift``). No ATPG patterns are delivered.
+(8,016 bits compared in release 1.0 and 8,014 in release 1.1, ``make scan-shift``). No ATPG
+patterns are delivered.
 
 Port budgets
 ------------
