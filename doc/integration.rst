@@ -469,7 +469,8 @@ views, and you should know where.
        no device was extracted. At the top the tiles were traced to their pins only.
    * - SRAMs
      - The fakeram has a typical Liberty view only, so every SRAM path is an estimate with a
-       10% derate, and its power is the assumed 6 mW. The SRAMs are empty cells in the
+       10% derate, and its power is the assumed 6 mW plus the 2.82 mW of its Liberty view,
+       which may count part of it twice. The SRAMs are empty cells in the
        GDS, taken as their LEF pins by the rule check and LVS.
    * - Antennas
      - The kit has no antenna rules, so none were checked.

@@ -81,7 +81,7 @@ rows and writes the DEF, the netlist and the GDS with the tiles merged.
      - 16.0 ps
    * - Hold, ``func`` at FF
      - 0.6 ps
-     - 0.7 ps
+     - 0.8 ps
    * - Cells of the top, taps aside
      - 12,790
      - 14,417
@@ -176,6 +176,10 @@ Checks run on the level
 * ``make handoff LEVEL=tce_top_eco1 VIEW_SOURCE=final``: the plain SDC gives the flow's
   slacks within 0.04 ps, and the shift models pass their check.
 * ``scripts/lef_pins.py``: the 299 pins of the level's LEF equal release 1.0's.
+* ``make flat-timing FLAT_TOP_SIGNOFF=build/signoff/eco1_full`` with the tile's sign-off
+  ``build/signoff/tile_full``: setup +43.6 ps at SS and hold +5.5 ps at FF in ``func``, a
+  spread of 30.4 ps over 51,540 clock pins at SS and a latest arrival of 465.4 ps (release
+  1.0: 25.6 ps over 51,274 pins, 464.1 ps).
 
 Not done
 --------

@@ -139,3 +139,13 @@ overflow or DRC count.
      - 0
      - the layouts of tile-4 and top-7, byte-equal
      - *Release 1.0*
+   * - eco1
+     - ``f83c815``, release 1.1 patches, ECO on the routed top-7
+     - final layout and GDS
+     - +16.0 (flow), +68.7 (sign-off)
+     - 0
+     - +0.8 (flow), +5.4 (sign-off) at FF
+     - none
+     - 0
+     - 2,294 um2 of the top's own cells; 2,606 cells added, 979 removed
+     - *Output drain ECO*
