@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Manifest of the hand-off files of both levels"""
+"""Manifest of the hand-off files of every level"""
 
 import hashlib
 import pathlib
 import sys
 
-# Files that every level hands off, after the level's name
+# Files that every level hands off, after the name of its top cell
 HANDOFF_SUFFIXES = [
-    ".gds", ".lef", "_ss.lib", "_ff.lib", "_tt.lib", ".v", ".lvs.v", ".spef", "_func.sdc", "_shift.sdc",
-    ".scan_chains.txt",
+    ".gds", ".lef", "_ss.lib", "_ff.lib", "_tt.lib", "_shift_ss.lib", "_shift_ff.lib", ".v", ".lvs.v", ".spef",
+    "_func.sdc", "_shift.sdc", ".scan_chains.txt",
 ]
 
 
@@ -22,19 +22,21 @@ def checksum(path):
 
 def main():
     if len(sys.argv) < 3 or not all("=" in argument for argument in sys.argv[2:]):
-        sys.exit("usage: manifest.py OUTPUT LEVEL=FOLDER ...")
+        sys.exit("usage: manifest.py OUTPUT LEVEL=FOLDER[:CELL] ...")
     output = pathlib.Path(sys.argv[1])
     rows = []
     missing = []
     for argument in sys.argv[2:]:
         level, folder = argument.split("=", 1)
+        folder, _, cell = folder.partition(":")
+        cell = cell or level
         folder = pathlib.Path(folder)
         print(f"reading {folder} for {level}")
         if not folder.is_dir():
             missing.append(f"{folder} (no folder)")
             continue
         for suffix in HANDOFF_SUFFIXES:
-            path = folder / f"{level}{suffix}"
+            path = folder / f"{cell}{suffix}"
             if not path.is_file() or path.stat().st_size == 0:
                 missing.append(str(path))
         for path in sorted(folder.iterdir()):

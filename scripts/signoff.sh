@@ -86,7 +86,7 @@ step eco_reset_xcheck make --no-print-directory reset-xcheck XCHECK_RTL_DIR=buil
 # List the hand-off files of a release with their sizes and checksums
 if [ "$release" -eq 1 ]; then
   step manifest python3 scripts/manifest.py build/release/manifest.txt \
-    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff tce_top_eco1=build/tce_top_eco1/handoff
+    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff tce_top_eco1=build/tce_top_eco1/handoff:tce_top
   if [ -f build/release/manifest.txt ]; then
     cat build/release/manifest.txt
   fi
