@@ -149,3 +149,13 @@ overflow or DRC count.
      - 0
      - 2,294 um2 of the top's own cells; 2,606 cells added, 979 removed
      - *Output drain ECO*
+   * - release 1.1
+     - ``b6dd89e``, ``make release`` from a fresh clone
+     - three levels to GDS, sign-off at the release bars, hand-off
+     - +36.0 tile, +21.3 top, +16.0 ECO (flow); +44.1, +73.9 and +68.7 (sign-off)
+     - 0
+     - +4.5 tile, +0.6 top, +0.8 ECO (flow); +6.0, +5.4 and +5.4 (sign-off) at FF
+     - none
+     - 0
+     - the layouts of tile-4, top-7 and eco1, byte-equal
+     - *Release 1.1*
