@@ -295,8 +295,8 @@ scan-shift: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_DIR)/trace.awk $(SCA
 	  sed -E -e '/^ *TAPCELL_ASAP7_75t_/d' -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
 	    $(SCAN_TILE_NETLIST) > $(SCAN_DIR)/netlist_models.v; \
 	  $(POPPY) sim --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --timescale 1ns/1ps -nospecify \
-	    $(SCAN_CELL_MODELS) $(SCAN_DIR)/netlist_models.v tb/$(LEVEL)_scan_tb.sv \
-	    --top $(LEVEL)_scan_tb $$plusargs > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	    $(SCAN_CELL_MODELS) $(SCAN_DIR)/netlist_models.v tb/$(TOP)_scan_tb.sv \
+	    --top $(TOP)_scan_tb $$plusargs > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
 	  grep -E "^(chains|cycle 0|[0-9]+ passed|BENCH|cycle [0-9]+ chain)" $(SCAN_DIR)/scan_shift.log | head -n 20; \
 	  echo "scan shift took $$(($$(date +%s) - start)) s, log in $(SCAN_DIR)/scan_shift.log"; \
 	  test $$status -eq 0 && tail -n 1 $(SCAN_DIR)/scan_shift.log | grep -q "BENCH PASS"

@@ -36,7 +36,14 @@ set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend boxes -blackbox $module
 }
-read_rtl -top $top {*}$boxes -include $::env(RTL_DIR) -library_dir $::env(RTL_DIR) $::env(RTL_DIR)/$top.v
+# A derivative's defines, such as its lane count, come from the make include.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$boxes {*}$defines -include $::env(RTL_DIR) -library_dir $::env(RTL_DIR) $::env(RTL_DIR)/$top.v
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 

@@ -38,7 +38,7 @@ timing_cmd = $(LAYPNR) -exit -no_splash -threads $(NUM_THREADS) $(1)
 comma := ,
 space := $(subst x, ,x)
 define equivalence_cmd
-@$(GATESYN) ref --top $(TOP) $(foreach lib,$(LIBS_SS) $(SYNTH_MACRO_LIBS),--lib $(lib)) $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) \
+@$(GATESYN) ref --top $(TOP) $(foreach define,$(RTL_DEFINES),-D $(define)) $(foreach lib,$(LIBS_SS) $(SYNTH_MACRO_LIBS),--lib $(lib)) $(foreach module,$(SYNTH_BLACKBOXES),--blackbox $(module)) \
   -I $(RTL_DIR) -y $(RTL_DIR) +libext+.v \
   --remove-port $(SCAN_OUT_PORT) -o $(BUILD_DIR)/eq/in/ref.v --findings $(BUILD_DIR)/eq/ref.findings \
   $(RTL_DIR)/$(TOP).v > $(BUILD_DIR)/logs/eq_ref.log 2>&1 || { tail $(BUILD_DIR)/logs/eq_ref.log; exit 1; }
