@@ -7,12 +7,19 @@ NUM_THREADS ?= 4
 # from a patched copy of the RTL onto the routed release 1.0 top
 ECO_LEVEL := tce_top_eco1
 ECO_SOURCE_DIR := build/$(ECO_LEVEL)/src
-BASE_LEVEL := $(if $(filter $(ECO_LEVEL),$(LEVEL)),tce_top,$(LEVEL))
 
-RTL_DIR ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_SOURCE_DIR)/rtl,rtl)
+# The two-lane derivative of release 1.2 has two levels of its own, built
+# from a patched copy of the RTL with the lane count given as a define
+LANES2_LEVELS := tce_tile_lanes2 tce_top_lanes2
+LANES2_SOURCE_DIR := build/lanes2/src
+LANES2_LEVEL := $(filter $(LANES2_LEVELS),$(LEVEL))
+BASE_LEVEL := $(if $(filter $(ECO_LEVEL),$(LEVEL)),tce_top,$(if $(LANES2_LEVEL),$(LEVEL:_lanes2=),$(LEVEL)))
+
+RTL_DIR ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_SOURCE_DIR)/rtl,$(if $(LANES2_LEVEL),$(LANES2_SOURCE_DIR)/rtl,rtl))
+RTL_DEFINES ?= $(if $(LANES2_LEVEL),TCE_LANES=2)
 BUILD_DIR ?= build/$(LEVEL)
 SDC_FILE ?= constraints/$(BASE_LEVEL).sdc
-export LEVEL NUM_THREADS RTL_DIR BUILD_DIR SDC_FILE
+export LEVEL NUM_THREADS RTL_DIR RTL_DEFINES BUILD_DIR SDC_FILE
 export TOP := $(BASE_LEVEL)
 SCAN_OUT_PORT := scan_out
 SCAN_ENABLE_PORT := scan_en
@@ -23,7 +30,8 @@ include tools/tools.mk
 # Level settings: macros, black boxes and the level's own stage scripts
 # The top takes the tile's abstract and timing views, which make views
 # LEVEL=tce_tile writes, and the SRAM, and builds neither in synthesis.
-TILE_VIEWS_DIR := build/tce_tile/views
+TILE_LEVEL := $(if $(LANES2_LEVEL),tce_tile_lanes2,tce_tile)
+TILE_VIEWS_DIR := build/$(TILE_LEVEL)/views
 ifeq ($(BASE_LEVEL),tce_top)
 MACRO_LEFS := $(TILE_VIEWS_DIR)/tce_tile.lef $(SRAM_LEF)
 MACRO_LIBS_SS := $(TILE_VIEWS_DIR)/tce_tile_ss.lib $(SRAM_LIB)
@@ -36,7 +44,7 @@ SYNTH_MACRO_LIBS := $(SRAM_LIB)
 OWN_STAGE_SCRIPTS := floorplan pdn global_place scan_stitch cts cts_repair global_route detail_route eco final
 # The final GDS takes in the routed tile's layout. The kit has no layout of
 # the SRAM, which stays an empty cell.
-MACRO_GDS := build/tce_tile/final.gds
+MACRO_GDS := build/$(TILE_LEVEL)/final.gds
 GDS_ALLOW_EMPTY := fakeram_256x128
 EARLY_STAGE := synth
 EARLY_INPUT := $(BUILD_DIR)/synth.v
@@ -98,7 +106,7 @@ $(LAYOUT_STAGES): %: $(BUILD_DIR)/%.odb
 # The RTL files are those that the last synthesis read, the top and the headers.
 SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) flow/platform.mk $(RTL_DIR)/$(TOP).v $(wildcard $(RTL_DIR)/*.vh) \
   $(SYNTH_MACRO_LIBS) $$(cat $(BUILD_DIR)/synth.sources 2>/dev/null)
-SYNTH_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES)
+SYNTH_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(SYNTH_DONT_USE) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP_MODULES) $(RTL_DEFINES)
 LAYOUT_INPUTS = flow/common.tcl flow/$(TOP).tcl $(SDC_FILE) flow/platform.mk $(FLOW_HOOK_FILES) $(MACRO_LEFS) $(MACRO_LIBS_SS)
 LAYOUT_WORDS = $(TOOL_VERSIONS) $(TOP) $(LIBS_SS) $(LAYOUT_DONT_USE) $(SCAN_MAP)
 
@@ -158,7 +166,7 @@ ECO_HOLD_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_CHANGES ?=
--include eco/eco1/eco1.mk
+-include eco/eco1/eco1.mk variants/lanes2/lanes2.mk
 ifeq ($(BASE_LEVEL),tce_top)
 unexport $(ECO_VARIABLES)
 endif
@@ -251,13 +259,13 @@ handoff: $(output_final) $(VIEW_FILES) $(VIEW_SDC)
 TILE_VIEW_SOURCE ?= final
 # The tile's make runs without the top's exported settings, which would
 # otherwise stand in for its own.
-LEVEL_VARIABLES := BUILD_DIR RTL_DIR SDC_FILE VIEWS_DIR VIEW_SOURCE HANDOFF_DIR MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
+LEVEL_VARIABLES := BUILD_DIR RTL_DIR RTL_DEFINES SDC_FILE VIEWS_DIR VIEW_SOURCE HANDOFF_DIR MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF \
   MACRO_LIBS_TT SYNTH_BLACKBOXES SYNTH_KEEP_MODULES SYNTH_MACRO_LIBS MACRO_GDS GDS_ALLOW_EMPTY $(ECO_VARIABLES)
-ifneq ($(LEVEL),tce_tile)
+ifneq ($(BASE_LEVEL),tce_tile)
 .PHONY: tile-views
 tile-views:
 	@env $(foreach variable,$(LEVEL_VARIABLES),-u $(variable)) \
-	  $(MAKE) --no-print-directory LEVEL=tce_tile VIEW_SOURCE=$(TILE_VIEW_SOURCE) views
+	  $(MAKE) --no-print-directory LEVEL=$(TILE_LEVEL) VIEW_SOURCE=$(TILE_VIEW_SOURCE) views
 $(TILE_VIEWS_DIR)/%: tile-views ;
 endif
 
@@ -292,7 +300,7 @@ check: $(output_$(CHECK_STAGE))
 	@grep -E "^(pass|FAIL|n/a|  |all)" $(BUILD_DIR)/logs/check_placed.log
 
 # Routed checks of a level, the top's across the hierarchy too
-BLOCK_CELL_RECORDS := $(if $(filter tce_top,$(BASE_LEVEL)),tce_tile build/tce_tile/reports/routed_cells.txt)
+BLOCK_CELL_RECORDS := $(if $(filter tce_top,$(BASE_LEVEL)),tce_tile build/$(TILE_LEVEL)/reports/routed_cells.txt)
 .PHONY: check-routed
 check-routed: $(output_final)
 	@BLOCK_CELL_RECORDS='$(BLOCK_CELL_RECORDS)' $(call layout_cmd,check_routed)

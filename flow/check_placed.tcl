@@ -15,10 +15,14 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 source flow/checks.tcl
 
-# Outlines frozen with the RTL (*SUTTON-TCE plan*, section *Floorplan*), in um
+# Outlines frozen with the RTL of each level (*SUTTON-TCE plan*, sections
+# *Floorplan* and *Two-lane derivative*), in um
 set frozen_outlines {
-  tce_tile {54.432 162.000}
-  tce_top  {600.372 171.180}
+  tce_tile        {54.432 162.000}
+  tce_top         {600.372 171.180}
+  tce_top_eco1    {600.372 171.180}
+  tce_tile_lanes2 {57.456 170.640}
+  tce_top_lanes2  {624.564 179.820}
 }
 set tile_channel_max 10.0
 
@@ -65,7 +69,7 @@ if {[info exists start_utilisation_range]} {
 
 # Outline
 set faults {}
-lassign [dict get $frozen_outlines $design] frozen_width frozen_height
+lassign [dict get $frozen_outlines $::env(LEVEL)] frozen_width frozen_height
 if {[$die dx] != round($frozen_width * $dbu) || [$die dy] != round($frozen_height * $dbu)} {
   lappend faults "die is not the frozen outline of $frozen_width x $frozen_height um"
 }

@@ -1,0 +1,46 @@
+# Two-lane derivative of release 1.2
+
+# The derivative's sources are the frozen RTL, benches and unit tests with
+# release 1.1's patches applied, then the derivative's own bench patches.
+# Its lane count is the define TCE_LANES=2, so rtl/ does not change.
+LANES2_DIR := variants/lanes2
+LANES2_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard $(LANES2_DIR)/*.patch))
+LANES2_DEFINE := TCE_LANES=2
+
+# Copy the sources and apply the patches in order
+# The copy is written beside the old one and synchronized by content, so
+# files that the patches leave alone keep their dates.
+.PHONY: lanes2-source
+lanes2-source:
+	@rm -rf $(LANES2_SOURCE_DIR).new && mkdir -p $(LANES2_SOURCE_DIR).new/tests
+	@cp -r rtl tb $(LANES2_SOURCE_DIR).new/
+	@cp -r tests/unit tests/models $(LANES2_SOURCE_DIR).new/tests/
+	@for patch in $(LANES2_PATCHES); do \
+	  patch -s -p1 -d $(LANES2_SOURCE_DIR).new < $$patch || { echo "lanes2: $$patch does not apply"; exit 1; }; \
+	done
+	@mkdir -p $(LANES2_SOURCE_DIR) && rsync -rc --delete $(LANES2_SOURCE_DIR).new/ $(LANES2_SOURCE_DIR)/ \
+	  && rm -rf $(LANES2_SOURCE_DIR).new
+	@echo "lanes2: $(words $(LANES2_PATCHES)) patches applied in $(LANES2_SOURCE_DIR)"
+
+# Any file of the copy comes from the copy step
+$(LANES2_SOURCE_DIR)/%: | lanes2-source ;
+
+ifneq ($(LANES2_LEVEL),)
+
+# Synthesize, simulate and check the patched copy at two lanes
+$(BUILD_DIR)/keys/synth.key: | lanes2-source
+BENCH_DIR := $(BUILD_DIR)/bench
+BENCH_TB_DIR := $(LANES2_SOURCE_DIR)/tb
+BENCH_RTL := $(patsubst rtl/%,$(LANES2_SOURCE_DIR)/rtl/%,$(sort $(wildcard rtl/*.v rtl/*.sv))) \
+  tests/models/fakeram_256x128.v tests/models/icg_model.v
+BENCH_INCLUDES := -I$(LANES2_SOURCE_DIR)/rtl -D$(LANES2_DEFINE)
+BENCH_HEADERS := $(patsubst rtl/%,$(LANES2_SOURCE_DIR)/rtl/%,$(wildcard rtl/*.vh))
+XCHECK_RTL_DIR := $(LANES2_SOURCE_DIR)/rtl
+XCHECK_DIR := build/lanes2/xcheck
+XCHECK_DEFINES := -D$(LANES2_DEFINE)
+
+# The top's scan shift and flat timing read the derivative's tile
+SCAN_TILE_NETLIST := build/tce_tile_lanes2/final.v
+SCAN_TILE_CHAINS := build/tce_tile_lanes2/scan_chains.txt
+
+endif
