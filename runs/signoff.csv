@@ -12,6 +12,19 @@ tce_tile,setup_slack_ns,0.04408
 tce_tile,synth_cells,33816
 tce_tile,timed_endpoints,30639
 tce_tile,wire_length_um,175627
+tce_tile_lanes2,bench_result_cycle,234
+tce_tile_lanes2,cell_area_um2,6478.4
+tce_tile_lanes2,core_area_um2,9595.74
+tce_tile_lanes2,die_area_um2,9804.29
+tce_tile_lanes2,excepted_endpoints,0
+tce_tile_lanes2,exceptions,1
+tce_tile_lanes2,hold_slack_ns,0.007121
+tce_tile_lanes2,period_ns,1
+tce_tile_lanes2,power_mw,7.86526
+tce_tile_lanes2,setup_slack_ns,0.04246
+tce_tile_lanes2,synth_cells,38116
+tce_tile_lanes2,timed_endpoints,32448
+tce_tile_lanes2,wire_length_um,205627
 tce_top,bench_cycles_per_block,50
 tce_top,cell_area_um2,2077.96
 tce_top,core_area_um2,95004.6
