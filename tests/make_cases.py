@@ -316,8 +316,10 @@ def run_config(rng):
 
 
 def run_hold_valid(rng):
+    # Send more than the input rings hold beyond what the engine takes meanwhile, at one block
+    # every 32 cycles too, so that the last packets arrive while the rings are full.
     segment = Segment()
-    plain_strips(rng, segment, [64, 100, 41, 77, 9, 60], first_format=1)
+    plain_strips(rng, segment, [64, 100, 41, 77, 9, 60, 33, 12, 48, 9, 20], first_format=1)
     return [segment]
 
 
