@@ -88,8 +88,9 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # Drain of a full output buffer with m_axis_tready high, from the engine bench's
-# narrow_stall run, over the derivative's window of the held blocks and the
-# first round of results
+# narrow_stall run, over the derivative's window of the 512 held blocks and the
+# first round of 8 results: 532 as at one lane, and one cycle for each of the 2
+# second-round writes that take a read slot of the window
 [[goal]]
 figure = "bench_drain_cycles"
-max = 540.0
+max = 534.0
