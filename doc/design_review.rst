@@ -7,11 +7,13 @@ reported only faults that they could show. A second reading of the plan against 
 requirements added SR-1 and SR-2. SR-3 was found while the tile schedule was built, and SR-4
 in the first placement of the top. DR-11 to DR-14 were found when the engine was rebuilt at
 ``LANES`` = 1, and DR-15 in a review of commit ``da2bf24``. DR-16 to DR-20 were found in
-the plan of the output drain change of release 1.1.
+the plan of the output drain change of release 1.1, and DR-21 in the plan of the two-lane
+derivative of release 1.2.
 Each fault up to SR-4 is fixed in *SUTTON-TCE plan* and
 *SUTTON-TCE interface*, DR-11 to DR-15 in the outlines, the plan, the lane header,
 testbenches and scripts, DR-16 to DR-20 in the ECO level's patches, scripts and sign-off
-configuration, and the last column names the test or run that covers it.
+configuration, DR-21 in the derivative's bench patch and sign-off configuration, and the
+last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,21 @@ configuration, and the last column names the test or run that covers it.
        is added.
      - sign-off's electrical check (slew) and the ``[frozen]`` clock_tree check of
        ``tce_top_eco1``
+   * - DR-21
+     - In ``test=narrow_stall`` with 24-block strips, 512 blocks are held and
+       ``m_axis_tready`` is then held high. At a block time of 256 cycles the second round
+       of results is written from edge 519, as the held blocks run out at about edge 527,
+       and blocks then arrive every four edges. Release 1.1's window, which closes after
+       more than four empty edges, runs on to about edge 553 for 528 blocks against its
+       limit of 548, so the derivative's bench fails.
+     - serious
+     - The derivative's own bench patch, applied after release 1.1's, ends the timed window
+       after the held blocks and the first round's eight results with ``m_axis_tready``
+       high, and after the held blocks alone when it toggles or is random. The limit adds one
+       cycle for each second-round write that takes a read slot of the window, two for the
+       full buffer, so the goal ``bench_drain_cycles`` of ``tce_top_lanes2`` is 534.
+     - all twelve runs of the engine bench at ``LANES`` = 2 (``make bench-top
+       LEVEL=tce_top_lanes2``): 530 cycles for the full buffer against 534. Release 1.1's
+       window failed there with 552 cycles against 548, and the patched check fails on the
+       release 1.0 stream reader with 1,038 cycles. Sign-off goal ``bench_drain_cycles`` of
+       ``tce_top_lanes2``
