@@ -24,6 +24,16 @@ signoff run signoff/tce_top_eco1.toml --only lock,design,bench -j "$threads" \
   --out build/signoff/ci_eco1 > "$log_dir/signoff_eco1.log" 2>&1 &
 eco_checks=$!
 
+# Copy the two-lane derivative's sources and start sign-off's function
+# checks of both its levels on them
+step lanes2_source make --no-print-directory lanes2-source LEVEL=tce_top_lanes2
+signoff run signoff/tce_tile_lanes2.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci_tile_lanes2 > "$log_dir/signoff_tile_lanes2.log" 2>&1 &
+lanes2_tile_checks=$!
+signoff run signoff/tce_top_lanes2.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci_top_lanes2 > "$log_dir/signoff_top_lanes2.log" 2>&1 &
+lanes2_top_checks=$!
+
 # Check the reference model and the unit tests
 step model python3 model/tce_model.py check --count 100
 step unit make --no-print-directory unit
@@ -35,6 +45,9 @@ step bench make --no-print-directory bench
 # Run the ECO level's engine bench with the probes, and its stream reader unit test
 step eco_bench make --no-print-directory bench-top LEVEL=tce_top_eco1 BENCH_JOBS="$threads"
 step eco_unit build/tce_top_eco1/src/tests/unit/run_top_test.sh tce_stream_reader
+
+# Run the derivative's engine bench with the probes at two lanes
+step lanes2_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2 BENCH_JOBS="$threads"
 
 # Take the tile through global placement, its flow checks and equivalence
 step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$threads"
@@ -48,6 +61,8 @@ step top_early make --no-print-directory early LEVEL=tce_top TILE_VIEW_SOURCE=de
 collect signoff_tile "$tile_checks"
 collect signoff_top "$top_checks"
 collect signoff_eco1 "$eco_checks"
+collect signoff_tile_lanes2 "$lanes2_tile_checks"
+collect signoff_top_lanes2 "$lanes2_top_checks"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the three levels from a clean build
+# Sign-off of the five levels from a clean build
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,10 +17,10 @@ elif [ $# -gt 0 ]; then
   exit 2
 fi
 if [ "$release" -eq 1 ]; then
-  for level_dir in build/tce_tile build/tce_top build/tce_top_eco1; do
+  for level_dir in build/tce_tile build/tce_top build/tce_top_eco1 build/tce_tile_lanes2 build/tce_top_lanes2; do
     if [ -e "$level_dir" ]; then
       echo "release refused: $level_dir exists, and a release builds every level from an empty build." >&2
-      echo "Start from a fresh clone, or move build/tce_tile, build/tce_top and build/tce_top_eco1 aside." >&2
+      echo "Start from a fresh clone, or move every level's build folder aside." >&2
       exit 1
     fi
   done
@@ -37,6 +37,8 @@ fi
 tile_out=build/signoff/tile_full
 top_out=build/signoff/top_full
 eco_out=build/signoff/eco1_full
+lanes2_tile_out=build/signoff/tile_lanes2_full
+lanes2_top_out=build/signoff/top_lanes2_full
 mkdir -p "$log_dir"
 source scripts/steps.sh
 
@@ -83,10 +85,35 @@ step eco_scan_shift make --no-print-directory scan-shift LEVEL=tce_top_eco1
 step eco_reset_xcheck make --no-print-directory reset-xcheck XCHECK_RTL_DIR=build/tce_top_eco1/src/rtl \
   XCHECK_DIR=build/tce_top_eco1/xcheck
 
+# Build the two-lane derivative's tile and top, with the same steps as
+# release 1.0's levels and the engine bench at two lanes
+# Its hand-off files keep the cell names tce_tile and tce_top.
+step lanes2_tile_route make --no-print-directory route LEVEL=tce_tile_lanes2 NUM_THREADS="$threads"
+step lanes2_tile_placed_checks make --no-print-directory check LEVEL=tce_tile_lanes2 NUM_THREADS="$threads"
+step lanes2_tile_routed_checks make --no-print-directory check-routed LEVEL=tce_tile_lanes2 NUM_THREADS="$threads"
+step lanes2_tile_handoff make --no-print-directory handoff LEVEL=tce_tile_lanes2 VIEW_SOURCE=final NUM_THREADS="$threads"
+step lanes2_tile_signoff signoff run signoff/tce_tile_lanes2.toml ${signoff_options[@]+"${signoff_options[@]}"} \
+  -j "$threads" --out "$lanes2_tile_out"
+step lanes2_top_route make --no-print-directory route LEVEL=tce_top_lanes2 NUM_THREADS="$threads"
+step lanes2_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2 BENCH_JOBS="$threads"
+step lanes2_top_placed_checks make --no-print-directory check LEVEL=tce_top_lanes2 NUM_THREADS="$threads"
+step lanes2_top_routed_checks make --no-print-directory check-routed LEVEL=tce_top_lanes2 NUM_THREADS="$threads"
+step lanes2_top_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2 VIEW_SOURCE=final NUM_THREADS="$threads"
+step lanes2_top_bumps cmp build/tce_top_lanes2/reports/bumps.toml signoff/tce_top_lanes2.bumps.toml
+step lanes2_top_signoff signoff run signoff/tce_top_lanes2.toml ${signoff_options[@]+"${signoff_options[@]}"} \
+  -j "$threads" --out "$lanes2_top_out"
+step lanes2_flat_timing make --no-print-directory flat-timing FLAT_TILE_SIGNOFF="$lanes2_tile_out" \
+  FLAT_TOP_SIGNOFF="$lanes2_top_out" FLAT_DIR=build/flat_lanes2 NUM_THREADS="$threads"
+step lanes2_pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top_lanes2 ALIGN_STAGE=final
+step lanes2_tile_scan_shift make --no-print-directory scan-shift LEVEL=tce_tile_lanes2 NUM_THREADS="$threads"
+step lanes2_top_scan_shift make --no-print-directory scan-shift LEVEL=tce_top_lanes2
+step lanes2_reset_xcheck make --no-print-directory reset-xcheck LEVEL=tce_top_lanes2
+
 # List the hand-off files of a release with their sizes and checksums
 if [ "$release" -eq 1 ]; then
   step manifest python3 scripts/manifest.py build/release/manifest.txt \
-    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff tce_top_eco1=build/tce_top_eco1/handoff:tce_top
+    tce_tile=build/tce_tile/handoff tce_top=build/tce_top/handoff tce_top_eco1=build/tce_top_eco1/handoff:tce_top \
+    tce_tile_lanes2=build/tce_tile_lanes2/handoff:tce_tile tce_top_lanes2=build/tce_top_lanes2/handoff:tce_top
   if [ -f build/release/manifest.txt ]; then
     cat build/release/manifest.txt
   fi
@@ -94,9 +121,10 @@ fi
 
 # Print the verdicts and the count of steps
 # Only a pass of every level is signed off; an open verdict still fails here.
-verdicts=$(grep -h "^SIGNOFF" "$log_dir/tile_signoff.log" "$log_dir/top_signoff.log" "$log_dir/eco_signoff.log")
+verdicts=$(grep -h "^SIGNOFF" "$log_dir/tile_signoff.log" "$log_dir/top_signoff.log" "$log_dir/eco_signoff.log" \
+  "$log_dir/lanes2_tile_signoff.log" "$log_dir/lanes2_top_signoff.log")
 echo "$verdicts"
-if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 3 ]; then
+if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 5 ]; then
   echo "FAIL not every level signs off"
   failed=$((failed + 1))
 fi
