@@ -54,3 +54,18 @@ tce_top_eco1,setup_slack_ns,0.068668
 tce_top_eco1,synth_cells,10456
 tce_top_eco1,timed_endpoints,23698
 tce_top_eco1,wire_length_um,181439
+tce_top_lanes2,bench_cycles_per_block,32
+tce_top_lanes2,bench_drain_cycles,530
+tce_top_lanes2,cell_area_um2,2253.11
+tce_top_lanes2,core_area_um2,110862
+tce_top_lanes2,die_area_um2,112309
+tce_top_lanes2,excepted_endpoints,4
+tce_top_lanes2,exceptions,3
+tce_top_lanes2,hold_slack_ns,0.006748
+tce_top_lanes2,max_delays_ns,1
+tce_top_lanes2,period_ns,1
+tce_top_lanes2,power_mw,123.156
+tce_top_lanes2,setup_slack_ns,0.07678
+tce_top_lanes2,synth_cells,10255
+tce_top_lanes2,timed_endpoints,23658
+tce_top_lanes2,wire_length_um,179749
