@@ -68,6 +68,92 @@ registers moved, so the SDC names another reference register. The ``s_axis`` inp
 which the ECO did not touch, read +16.2 ps of setup slack at SS against +21.3 ps for that
 reason alone.
 
+Two-lane derivative of release 1.2
+----------------------------------
+
+Release 1.2 adds a derivative of release 1.1's engine with two projection lanes a tile
+(``LANES`` = 2). It sends one block every 32 cycles (500 Mtexel/s) where release 1.1 sends
+one every 50 (320 Mtexel/s), at the price of a larger outline and more power. It is built
+from synthesis as the levels ``tce_tile_lanes2`` and ``tce_top_lanes2``, and its hand-off
+folders are ``build/tce_tile_lanes2/handoff`` and ``build/tce_top_lanes2/handoff``. The hard
+macros keep the cell names ``tce_tile`` and ``tce_top`` and the same file names as release
+1.1's, so one SoC links one variant, never both. Take every view of a variant from that
+variant's folders.
+
+The ports, the interface and the protocol do not change (*SUTTON-TCE interface*). Every
+block is the same bit for bit, in the same order, with the same labels. The input and
+output capacities (512 blocks, 32 strips) and the drain of one block a cycle after an
+output stall are release 1.1's. The pin names, their order along each edge, their layers
+and their spacing are the same as well. Only their positions move with the outline.
+
+.. list-table:: What changes for the SoC between release 1.1 and the derivative
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (``tce_top_eco1``)
+     - Derivative (``tce_top_lanes2``)
+   * - Outline of ``tce_top``
+     - 600.372 x 171.180 um
+     - 624.564 x 179.820 um
+   * - Outline of ``tce_tile``, pitch in the row
+     - 54.432 x 162.000 um, 62.208 um
+     - 57.456 x 170.640 um, 65.232 um
+   * - West and east pin stacks
+     - ``s_axis_tdata[0]`` at y = 79.356 um, ``m_axis_tdata[0]`` at x = 600.222 um
+     - 4.320 um higher, ``s_axis_tdata[0]`` at y = 83.676 um; the east pins at the new
+       edge, x = 624.414 um
+   * - South pins
+     - ``clk`` at x = 301.068 um
+     - 11.232 um further east, ``clk`` at x = 312.300 um
+   * - Bump feed points
+     - 400, in ``tce_top.bumps.toml``
+     - 535, in the derivative's ``tce_top.bumps.toml``, on the same 40 um grid centred on
+       the larger core
+   * - Throughput
+     - one block every 50 cycles
+     - one block every 32 cycles
+   * - Latency, every block
+     - 346 cycles (limit 425)
+     - 250 cycles (limit 272)
+   * - Drain of a full output buffer
+     - 528 cycles
+     - 530 cycles over the held blocks and the first round of results
+   * - Power at TT, engine workload
+     - 110.9 mW
+     - 123.2 mW
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the power report of the derivative top's sign-off, on the
+workload run of the engine bench at two lanes (``test=workload``, 761 blocks in strips of 1
+to 128 blocks, at one block every 32 cycles), and the tile's from the tile's own sign-off.
+
+.. list-table:: Power of the derivative at TT
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Workload of the figure
+   * - Eight tiles
+     - 8 x 7.87 = 62.9
+     - the tile's own sign-off, on the tile bench's ``test=spaced`` run at two lanes (one
+       block every 256 cycles, the rate at which the engine's workload feeds each tile)
+   * - Six SRAMs
+     - 6 x 8.82 = 52.9
+     - 6.0 mW assumed for each SRAM in the sign-off limits, plus 2.82 mW that the
+       fakeram's typical Liberty view gives on the engine's workload
+   * - The top's own cells
+     - 7.3
+     - the engine's workload: 5.46 mW internal, 1.82 mW switching, 0.02 mW leakage
+   * - Engine
+     - 123.2
+     - the engine's workload
+
+The SRAMs are read and written 1.56 times as often as in release 1.1, but the fakeram's
+Liberty view gives almost the same power at either rate, so the SRAM figure is an estimate
+that may be low for the derivative.
+
 Hand-off views
 --------------
 

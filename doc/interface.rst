@@ -229,7 +229,10 @@ fills the output buffer in 512 x 50 = 25,600 cycles and the input rings in 256 x
 cycles more, so ``s_axis_tready`` falls after 38,400 cycles (38.4 us at 1.0 GHz) with strips
 of 16 blocks or more. For other widths the time is 50 cycles for each block of both columns
 of the table, 3,200 cycles for 1-block strips. In the other direction, input rings that are
-full keep the engine busy for 12,800 cycles while the source sends nothing.
+full keep the engine busy for 12,800 cycles while the source sends nothing. The two-lane
+derivative (``LANES`` = 2) takes 32 cycles where these figures take 50: 24,576 cycles
+until ``s_axis_tready`` falls, 2,048 for 1-block strips, and 8,192 to empty full input
+rings.
 
 Once ``m_axis_tready`` rises again after a stall, the engine sends a block at every edge at
 which ``m_axis_tready`` is high until the output buffer is empty. It may miss such an edge
@@ -264,7 +267,10 @@ where ``RESULT_CYCLE`` is the tile's result step given in *SUTTON-TCE plan*, sec
 block time of 256 cycles, scaled with the block time, which is 425 cycles at ``LANES`` = 1.
 The engine's latency assertion checks 16 + ``RESULT_LIMIT`` cycles, where ``RESULT_LIMIT`` is
 the latest result step in the RTL's header (399 at ``LANES`` = 1), so it checks 415 cycles,
-which lies inside the 425.
+which lies inside the 425. The two-lane derivative has a block time of 256 cycles, sends one
+block every 32 cycles (500 Mtexel/s), and its latency is 16 + 234 = 250 cycles, which its
+assertion checks against 16 + 250 = 266 cycles, inside the 272 that the requirements
+allow.
 
 Reset
 -----

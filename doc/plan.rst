@@ -438,6 +438,14 @@ was reopened for these changes:
      - after an output stall release 1.0 sent one block every two cycles, so a backlog of
        512 blocks held the SoC's fabric port for about 1,024 cycles. The drain timing of the
        engine bench fails on the release 1.0 RTL (1,054 cycles against a limit of 548).
+   * - release 1.2
+     - no RTL change. The two-lane derivative builds the sources of release 1.1 with
+       ``TCE_LANES=2`` as a define, and the ``test=hold_valid`` case grows from 351 to 473
+       blocks, with the bench and its check unchanged (section *Release 1.2: two-lane
+       derivative*)
+     - the engine bench at ``LANES`` = 2 failed ``a packet waited 0 edges with
+       s_axis_tready low``. The longer case makes a packet wait 128 edges at two lanes and
+       273 at one.
 
 The new lane count called for no RTL timing fix. The trial synthesis estimated -208 ps of
 worst slack, but the placed tile met setup at SS by +12.5 ps with scan flops, clock gates,
@@ -536,3 +544,129 @@ change.
    * - ``bench_cycles_per_block``, ``die_area_um2``
      - at most 50.0, at most 102,772.0
      - the limits shared with ``tce_top``
+
+Release 1.2: two-lane derivative
+--------------------------------
+
+Release 1.2 adds a derivative of release 1.1's engine at ``LANES`` = 2, which sends one
+block every 32 cycles (500 Mtexel/s), the rate that the specification asks for. It keeps
+the ports, the interface, the reference model, the block order, the labels and the output
+drain of release 1.1. At two lanes the block time is 256 cycles, the result register loads
+at step 234 against the bound of 250 (section *Tile schedule*), and every tile's latency
+is 16 + 234 = 250 cycles against the limit of 272 (section *Latency*). Releases 1.0 and
+1.1 do not change, and ``make`` still rebuilds their three levels byte for byte.
+
+The derivative is built from synthesis, as two levels of its own, ``tce_tile_lanes2`` and
+``tce_top_lanes2``. Their sources are a copy of ``rtl/``, the testbenches and the unit
+tests with release 1.1's patches applied, then the derivative's own bench patch, under
+``build/lanes2/src``. Synthesis, the testbenches, the equivalence reference, the reset
+check and sign-off all take the lane count as the define ``TCE_LANES=2``, so ``rtl/`` and
+its lane header stay at ``LANES`` = 1. The derivative's hard macros keep the cell names
+``tce_tile`` and ``tce_top``, so an SoC links one variant or the other.
+
+.. list-table:: Synthesis of the derivative's tile
+   :header-rows: 1
+
+   * - Figure
+     - ``LANES`` = 1 (release 1.0)
+     - ``LANES`` = 2 (derivative)
+   * - Cells
+     - 33,816
+     - 38,116
+   * - Registers
+     - 5,999
+     - 6,362
+   * - Cell area (um2)
+     - 4,969
+     - 5,545
+   * - Estimated slack (ps)
+     - -32, on ``u_link.beat_tag[0]`` to ``in_e_tag[1]``
+     - -29, on ``u_link.beat_tag[1]`` to ``in_e_tag[2]``
+
+The figures come from ``make synth`` of each level with the tile's constraints (SS corner,
+1000 ps, registers kept). The estimate counts wires, the clock tree and port buffers from
+the netlist alone. The first freeze at ``LANES`` = 2, from an older RTL, had 38,733 cells.
+
+The tile's core is sized as release 1.0's was: 5,545 um2 of cells at 58% needs 9,561 um2
+of core, which at a height three times the width is 56.45 x 169.36 um. With the core
+margins of 0.432 and 0.54 um, rounded to steps of 8 sites (9 M5 tracks) and 8 rows (45 M4
+tracks), the outline is 57.456 x 170.640 um, a die area of 9,804.3 um2 under the ceiling
+of 9,805.0 um2 in the specification's limits. The core of 56.592 x 169.560 um then starts
+at 57.8%.
+
+The top keeps release 1.0's end zones, channels, distribution strip and pin plan. The tile
+row is 8 x 57.456 + 7 x 7.776 = 514.080 um at a pitch of 65.232 um, and the west and east
+ends stay 63.504 and 46.980 um wide, because each end's logic channel is held at its
+minimum of 20 um. The die is 624.564 x 179.820 um (8.64 um of strip and margin under the
+row, the tile, and 0.54 um of margin), a die area of 112,308.1 um2 under the ceiling of
+114,288.0 um2.
+
+.. list-table:: Outlines of the derivative
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+     - Derived from
+   * - ``tce_tile_lanes2``
+     - 57.456 x 170.640
+     - 9,804.3
+     - 5,545 um2 of synthesized cells at 58%, height three times the width
+   * - ``tce_top_lanes2``
+     - 624.564 x 179.820
+     - 112,308.1
+     - the tile row at a pitch of 65.232 um, release 1.0's channels and end zones
+
+The bus hop keeps its split of 520 ps input and 500 ps output delay (section *Timing
+budgets*), because the new clock arrivals fit the same terms. In the routed derivative top
+the mean clock arrivals at adjacent tile pins differ by at most 5.6 ps at SS (``u_tile1``
+to ``u_tile2``, limit 25 ps), and the channels are 7.776 um, under 10 um. The tile's
+minimum input delay therefore stays at 10 ps, the east outputs' 35 ps less the 25 ps of
+adjacent skew. Timed the same way on both routed tiles, the derivative's worst input
+path at SS keeps 151.1 ps (release 1.0's tile 178.4 ps) and its worst output path 183.6 ps
+(167.4 ps), and at FF they keep 9.4 ps and 17.2 ps of hold (13.8 ps and 19.4 ps).
+
+The drain check of release 1.1 cannot close at 32 cycles a block (DR-21 of *SUTTON-TCE
+design review*). After a full-buffer release in ``test=narrow_stall`` the first round of
+eight results is written at edges 263 to 291, counted from the first transfer: a credit
+reaches the feeder's row-0 read 13 edges after a transfer, and a block's write follows its
+read by 16 + 234 cycles. The second round is written one block time later, from edge 519,
+as the 512 held blocks run out, and its blocks then arrive four edges apart, so a window
+that closes only on an empty buffer runs on over the tiles' own rate. The derivative's
+benches therefore take a patch of their own after release 1.1's. With ``m_axis_tready``
+held high the timed window ends after the held blocks and the first round's eight results,
+and when it toggles or is random, after the held blocks alone. Nothing else in the bench
+changes.
+
+The window's bound follows release 1.1's rule and adds the second round. Each block takes
+one edge, and each of the first round's eight writes takes one read slot more, so the 520
+blocks would end at edge 527. A write also takes the read of its own edge, whose block would
+have left three edges later, so the second-round writes at edges 519 and 523 delay blocks of
+the window, and the one at 527 comes too late to. With the fill of 4 edges that gives
+520 + 8 + 2 + 4 = 534 cycles, the goal ``bench_drain_cycles`` of ``tce_top_lanes2``. The
+derivative's other goals are the specification's limits, ``bench_cycles_per_block`` at most
+32.0 and the two die area ceilings.
+
+.. list-table:: Goals of the derivative
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derived from
+   * - ``bench_drain_cycles`` (``tce_top_lanes2``)
+     - at most 534
+     - the window of 512 held blocks and the first round of 8, its 8 writes, 2 second-round
+       writes that take a read slot of the window, and the fill of 4
+   * - ``bench_cycles_per_block`` (``tce_top_lanes2``)
+     - at most 32.0
+     - the specification's throughput, one block every 32 cycles
+   * - ``die_area_um2``
+     - at most 9,805.0 (tile) and 114,288.0 (top)
+     - the outlines of the first freeze at ``LANES`` = 2, as ceilings
+
+The derivative changes no RTL. Its one change to the verification inputs is the case of
+``test=hold_valid``, which release 1.0 froze with the RTL at 351 blocks. At 32 cycles a block
+the engine took that case's last packets before the input rings filled, so no packet waited
+with ``s_axis_tready`` low and the run failed its own check. The case now holds 473 blocks
+in strips of 9 to 100, and a packet waits at both lane counts. Section *RTL freeze* lists
+the change.
