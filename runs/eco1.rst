@@ -95,6 +95,28 @@ rows and writes the DEF, the netlist and the GDS with the tiles merged.
      - 0
      - 0
 
+The ECO took the top from 675 to 1,312 hold buffers, 637 more for 420 new flops, and the
+hold buffers' share of the top's own cell area from 2.54% to 4.51%. The stage's log gives
+the cause. Its repair ran after the incremental placement and before the changed nets were
+routed, so the new cells' wires and the 25 clock leaves that took the new flops were timed
+on estimates, with the 6 ps margin at those leaves' pins. On that view 260 endpoints missed
+hold, the worst at -42.2 ps on ``u_reader/head_data[126]``, and three rounds added 35, 501
+and 104 buffers. Routed and extracted, the same path from ``u_reader/entry_data0[126]``
+has +54.4 ps of hold at FF (``func``), of which its two hold buffers give about 30 ps, so
+the estimate was about 66 ps more pessimistic than the routed layout. 383 of the top's
+hold buffers lie in the input cones of the 128 ``head_data`` flops, whose routed hold
+slack is now 16.7 to 63.5 ps (median 29.5 ps), and up to 79 more in those of each FIFO
+entry. The derivative's top, built from synthesis
+with the same stream reader (level ``tce_top_lanes2``, run record *Two-lane derivative*),
+needed 600 hold buffers for the whole top and none in those cones, and its ``head_data``
+flops keep 19.9 to 32.1 ps. These figures come from ``report_checks`` and the cone count
+of each hold buffer on the final databases, with the stage's log for the repair.
+
+A later ECO would route the changed nets, clock leaves included, before it repairs hold,
+repair on extracted wires with the top's own hold margin of 0 ps, and route only the hold
+buffers that this adds. Setup can still be repaired on estimates, because it was met with
+room in every round. Release 1.1's layout does not change for this.
+
 .. image:: tce_top_eco1_region_before.png
    :width: 30%
 

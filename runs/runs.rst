@@ -159,3 +159,23 @@ overflow or DRC count.
      - 0
      - the layouts of tile-4, top-7 and eco1, byte-equal
      - *Release 1.1*
+   * - tile2-1
+     - ``dc2c460``, release 1.1 sources at ``TCE_LANES=2``
+     - final layout and GDS
+     - +33.6 (flow), +42.5 (sign-off)
+     - 0
+     - +6.0 (flow), +7.1 (sign-off) at FF
+     - none
+     - 0
+     - 43,336, 6,478
+     - *Two-lane derivative*
+   * - top2-1
+     - ``dc2c460``, release 1.1 sources at ``TCE_LANES=2``, on tile2-1
+     - final layout and GDS
+     - +13.5 (flow), +76.8 ps (sign-off)
+     - 0
+     - +0.2 (flow), +6.7 ps (sign-off) at FF
+     - none
+     - 0
+     - 2,253 um2 of the top's own cells
+     - *Two-lane derivative*
