@@ -34,15 +34,15 @@ cycles than at 400.
 Power grid
 ----------
 
-The top keeps release 1.0's grid. No drop analysis of its own was run before placement.
-The grid was judged from the measured runs instead. The tile's sign-off gives 7.87 mW on
-its own bench at one block every 256 cycles, against 6.33 mW for release 1.0's tile, so the
-eight tiles draw 12.3 mW more and the engine about 11% more than release 1.1's 110.9 mW.
-The die grows by 9%, and the bump grid keeps its 40 um pitch over the larger core, with
-535 feed points against 400. Release 1.0's top measured 1.55% at 110 mW, and the first top
-at ``LANES`` = 2 (run top-6), with a tile of 8.39 mW, 1.26%. The derivative top's sign-off
-measured 1.34% (9.4 mV on VSS at the input SRAM pair's clock tap, 0.99% on VDD) of static drop against the top's share of 2%, and the tile's 0.17% against
-1%.
+The top keeps release 1.0's grid, which was not analysed again before placement. These
+figures bear on it. The tile's sign-off gives 7.87 mW on its own bench at one block every
+256 cycles, against 6.33 mW for release 1.0's tile, so the eight tiles draw 12.3 mW more
+and the engine about 11% more than release 1.1's 110.9 mW. The die grows by 9%, and the
+bump grid keeps its 40 um pitch over the larger core, with 535 feed points against 400.
+Release 1.0's top measured 1.55% at 110 mW, and the first top at ``LANES`` = 2 (run
+top-6), with a tile of 8.39 mW, 1.26%. The derivative top's sign-off measured 1.34% of
+static drop (9.4 mV on VSS at the input SRAM pair's clock tap, and 0.99% on VDD) against
+the top's share of 2%, and the tile's 0.17% against 1%.
 
 Closure
 -------
@@ -96,12 +96,12 @@ its hold at FF stayed just above zero, as the top's hold margin of 0 ps intends.
    * - sign-off
      - +42.5
      - +7.1
-     - +76.8 ps
-     - +6.7 ps
+     - +76.8
+     - +6.7
 
 Global placement of the top times the row crossings before their register stages are
-fixed in the strip, hence its large negative figure. Neither level had global routing
-overflow, and both have 0 rule markers after detailed routing.
+fixed in the strip, hence its large negative figure. Global routing reported 0
+congested gcell edges at both levels, and both have 0 rule markers after detailed routing.
 
 .. list-table:: Routed levels, final stage of the flow
    :header-rows: 1
