@@ -4,8 +4,10 @@ SUTTON-TCE integration notes
 SUTTON-TCE is a BC1/BC7 texture compression engine, delivered as one hard macro
 (``tce_top``) of 600.372 x 171.180 um on ASAP7, timed at 1.0 GHz. It contains eight
 encoder tiles (``tce_tile``) in a row, four input SRAMs at its west end and two output SRAMs
-at its east end. The SoC places two engines. This document gives what you need to place,
-connect, time and test them. The behaviour at the ports is specified in *SUTTON-TCE
+at its east end. The SoC places two engines. Release 1.2 adds a two-lane derivative of the
+same engine, with a larger outline and a higher rate (section *Two-lane derivative of
+release 1.2*), and the other sections describe release 1.1's engine unless they say
+otherwise. This document gives what you need to place, connect, time and test them. The behaviour at the ports is specified in *SUTTON-TCE
 interface*, and the floorplan, clocking and budgets are derived in *SUTTON-TCE plan*.
 
 Changes in release 1.1
