@@ -198,6 +198,19 @@ tce_tile_lanes2: 27 passed`` in 15 minutes, and ``signoff run signoff/tce_top_la
      - 38,116
      - 10,255
 
+Sign-off's worst paths at SS in ``func``:
+
+.. code-block:: text
+
+   tce_tile_lanes2  setup  +42.5 ps  u_fit.lanes[0].lane.product5[2][0] to u_fit.product_sum[0][2][17]
+   tce_tile_lanes2  hold   +20.2 ps  u_link.beat_data[51] to u_buffer.format_bar (SI)
+   tce_top_lanes2   setup  +76.8 ps  s_axis_tvalid to u_writer/held_words[4]
+   tce_top_lanes2   period +33.6 ps  u_tile0/clk, the tile's own minimum period
+
+At two lanes the tile's worst path is the lanes' product sum, inside the tile, where run
+tile-3 had been limited by its bus inputs. The west inputs keep +206.9 ps at TT and the
+tag output +165.1 ps at SS.
+
 The tile's mutant survivors are those of release 1.0's tile: ``~rst_n`` stuck at 0 in the
 hand gate of the fit set-up, and the axis unit's shift-step compare stuck at 1.
 
