@@ -598,7 +598,7 @@ The top keeps release 1.0's end zones, channels, distribution strip and pin plan
 row is 8 x 57.456 + 7 x 7.776 = 514.080 um at a pitch of 65.232 um, and the west and east
 ends stay 63.504 and 46.980 um wide, because each end's logic channel is held at its
 minimum of 20 um. The die is 624.564 x 179.820 um (8.64 um of strip and margin under the
-row, the tile, and 0.54 um of margin), a die area of 112,308.1 um2 under the ceiling of
+row, the tile, and 0.54 um of margin), a die area of 112,309.1 um2 under the ceiling of
 114,288.0 um2.
 
 .. list-table:: Outlines of the derivative
@@ -614,7 +614,7 @@ row, the tile, and 0.54 um of margin), a die area of 112,308.1 um2 under the cei
      - 5,545 um2 of synthesized cells at 58%, height three times the width
    * - ``tce_top_lanes2``
      - 624.564 x 179.820
-     - 112,308.1
+     - 112,309.1
      - the tile row at a pitch of 65.232 um, release 1.0's channels and end zones
 
 The bus hop keeps its split of 520 ps input and 500 ps output delay (section *Timing

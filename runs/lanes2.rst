@@ -24,7 +24,7 @@ release 1.0, and the top's floorplan stage placed the row at the new pitch:
    west channel 20.000 um, east logic 20.304 um, strip 8.100 um
 
 Both outlines are under the ceilings of the specification's limits (9,804.3 against
-9,805.0 um2, and 112,308.1 against 114,288.0 um2). The derivation is in the plan. The
+9,805.0 um2, and 112,309.1 against 114,288.0 um2). The derivation is in the plan. The
 tile's core starts at 57.8% and is 68.1% full after routing. Sign-off counts 10,255
 synthesized cells of the top's own logic, with 3,534 registers, against 10,456 and 3,542
 for release 1.1's top. The top's RTL is the same, and the lane header reaches it only

@@ -5,6 +5,9 @@ Each release of SUTTON-TCE is one commit, built and signed off from a fresh clon
 ``make release``. This record keeps the notes of each release as they stood when it was
 current, and the run records named here hold the details.
 
+Release 1.2, commit ``0c85bab``, adds the two-lane derivative beside release 1.1's three
+levels. Its figures are in run records *Two-lane derivative* and *Release 1.2*.
+
 Releases 1.0 and 1.1
 --------------------
 

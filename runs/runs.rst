@@ -179,3 +179,15 @@ overflow or DRC count.
      - 0
      - 2,253 um2 of the top's own cells
      - *Two-lane derivative*
+   * - release 1.2
+     - ``0c85bab``, ``make release`` from a fresh clone
+     - five levels to GDS, sign-off at the release bars, hand-off
+     - +36.0 tile, +21.3 top, +16.0 ECO, +33.6 tile2, +13.5 top2 (flow); +44.1, +73.9,
+       +68.7, +42.5 and +76.8 (sign-off)
+     - 0
+     - +4.5 tile, +0.6 top, +0.8 ECO, +6.0 tile2, +0.2 top2 (flow); +6.0, +5.4, +5.4, +7.1
+       and +6.7 (sign-off) at FF
+     - none
+     - 0
+     - the layouts of tile-4, top-7, eco1, tile2-1 and top2-1, byte-equal
+     - *Release 1.2*
