@@ -13,8 +13,11 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version)
 # The speed grade wraps them in a file that also holds the SLVT cap: from a
 # share of 30% a stage adds no SLVT cell, and over the cap of 35% it stops.
 export FLOW_BASE_HOOKS = $(if $(MACRO_GDS),tools/laypnr_blocks.tcl,tools/laypnr.tcl)
-export FLOW_HOOKS = $(if $(GRADE_LEVEL),tools/laypnr_slvt.tcl,$(FLOW_BASE_HOOKS))
-FLOW_HOOK_FILES = $(FLOW_HOOKS) $(if $(GRADE_LEVEL),$(FLOW_BASE_HOOKS) flow/slvt_cap.tcl) $(if $(MACRO_GDS),tools/laypnr.tcl)
+# The power recovery's file also holds the cap, the kept tile outline and the
+# tile's clock tree settings.
+export FLOW_HOOKS = $(if $(GRADE_LEVEL),tools/laypnr_slvt.tcl,$(if $(LP_LEVEL),tools/laypnr_lp.tcl,$(FLOW_BASE_HOOKS)))
+FLOW_HOOK_FILES = $(FLOW_HOOKS) $(if $(GRADE_LEVEL)$(LP_LEVEL),$(FLOW_BASE_HOOKS) flow/slvt_cap.tcl) \
+  $(if $(LP_LEVEL),flow/lanes2_lp.tcl) $(if $(MACRO_GDS),tools/laypnr.tcl)
 export SLVT_BAR_SHARE := 0.30
 export SLVT_CAP_SHARE := 0.35
 
