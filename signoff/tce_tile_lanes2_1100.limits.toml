@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline of the grade's freeze, from 58% starting utilization, about 1:3:
+# 57.888 x 172.800 um, at most
+[[goal]]
+figure = "die_area_um2"
+max = 10004.0

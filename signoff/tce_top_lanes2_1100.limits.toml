@@ -52,3 +52,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 32.0
+
+# The tile row at the grade's pitch with the derivative's end zones, as frozen:
+# 628.020 x 181.980 um, at most
+[[goal]]
+figure = "die_area_um2"
+max = 114288.0
