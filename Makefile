@@ -19,8 +19,15 @@ LANES2_SOURCE_DIR := build/lanes2/src
 GRADE_LEVELS := tce_tile_lanes2_1100 tce_top_lanes2_1100
 GRADE_SOURCE_DIR := build/lanes2_1100/src
 GRADE_LEVEL := $(filter $(GRADE_LEVELS),$(LEVEL))
-LANES2_LEVEL := $(filter $(LANES2_LEVELS) $(GRADE_LEVELS),$(LEVEL))
-VARIANT_SOURCE_DIR := $(if $(GRADE_LEVEL),$(GRADE_SOURCE_DIR),$(LANES2_SOURCE_DIR))
+
+# The derivative's power recovery of release 1.4 has two levels of its own,
+# built from the derivative's copy with the recovery's patches applied, on
+# the derivative's constraints, outline and pins
+LP_LEVELS := tce_tile_lanes2_lp tce_top_lanes2_lp
+LP_SOURCE_DIR := build/lanes2_lp/src
+LP_LEVEL := $(filter $(LP_LEVELS),$(LEVEL))
+LANES2_LEVEL := $(filter $(LANES2_LEVELS) $(GRADE_LEVELS) $(LP_LEVELS),$(LEVEL))
+VARIANT_SOURCE_DIR := $(if $(GRADE_LEVEL),$(GRADE_SOURCE_DIR),$(if $(LP_LEVEL),$(LP_SOURCE_DIR),$(LANES2_SOURCE_DIR)))
 BASE_LEVEL := $(if $(filter $(ECO_LEVEL),$(LEVEL)),tce_top,$(if $(LANES2_LEVEL),$(firstword $(subst _lanes2, ,$(LEVEL))),$(LEVEL)))
 
 RTL_DIR ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_SOURCE_DIR)/rtl,$(if $(LANES2_LEVEL),$(VARIANT_SOURCE_DIR)/rtl,rtl))
@@ -38,7 +45,7 @@ include tools/tools.mk
 # Level settings: macros, black boxes and the level's own stage scripts
 # The top takes the tile's abstract and timing views, which make views
 # LEVEL=tce_tile writes, and the SRAM, and builds neither in synthesis.
-TILE_LEVEL := $(if $(GRADE_LEVEL),tce_tile_lanes2_1100,$(if $(LANES2_LEVEL),tce_tile_lanes2,tce_tile))
+TILE_LEVEL := $(if $(GRADE_LEVEL),tce_tile_lanes2_1100,$(if $(LP_LEVEL),tce_tile_lanes2_lp,$(if $(LANES2_LEVEL),tce_tile_lanes2,tce_tile)))
 TILE_VIEWS_DIR := build/$(TILE_LEVEL)/views
 ifeq ($(BASE_LEVEL),tce_top)
 MACRO_LEFS := $(TILE_VIEWS_DIR)/tce_tile.lef $(SRAM_LEF)
@@ -73,7 +80,9 @@ export MACRO_LEFS MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT SYNTH_BLACKBOXES SYN
 export MACRO_GDS GDS_ALLOW_EMPTY
 
 # Script of a stage: flow/top_STAGE.tcl where the level has its own
-stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
+base_stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
+# The power recovery's ECO stage runs the level's own, then downsizes.
+stage_script = $(if $(and $(LP_LEVEL),$(filter eco,$(1))),flow/eco_power.tcl,$(call base_stage_script,$(1)))
 
 .PHONY: all synth floorplan place route check equivalence ci-flow early-def early image record-picture views clean-level FORCE
 .DELETE_ON_ERROR:
@@ -174,7 +183,7 @@ ECO_HOLD_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_CHANGES ?=
--include eco/eco1/eco1.mk variants/lanes2/lanes2.mk variants/lanes2_1100/lanes2_1100.mk
+-include eco/eco1/eco1.mk variants/lanes2/lanes2.mk variants/lanes2_1100/lanes2_1100.mk variants/lanes2_lp/lanes2_lp.mk
 ifeq ($(BASE_LEVEL),tce_top)
 unexport $(ECO_VARIABLES)
 endif

@@ -44,6 +44,16 @@ signoff run signoff/tce_top_lanes2_1100.toml --only lock,design,bench -j "$threa
   --out build/signoff/ci_top_lanes2_1100 > "$log_dir/signoff_top_lanes2_1100.log" 2>&1 &
 grade_top_checks=$!
 
+# Copy the power recovery's sources and start sign-off's function checks of
+# both its levels on them
+step lp_source make --no-print-directory lanes2_lp-source LEVEL=tce_top_lanes2_lp
+signoff run signoff/tce_tile_lanes2_lp.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci_tile_lanes2_lp > "$log_dir/signoff_tile_lanes2_lp.log" 2>&1 &
+lp_tile_checks=$!
+signoff run signoff/tce_top_lanes2_lp.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci_top_lanes2_lp > "$log_dir/signoff_top_lanes2_lp.log" 2>&1 &
+lp_top_checks=$!
+
 # Check the reference model and the unit tests
 step model python3 model/tce_model.py check --count 100
 step unit make --no-print-directory unit
@@ -65,6 +75,14 @@ step grade_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2_1100 B
 step grade_units env LANES=2 sh -c 'for unit in tce_stats tce_sequencer; do build/lanes2_1100/src/tests/unit/$unit/run.sh || exit 1; done; \
   cd build/lanes2_1100/src && for unit in tce_fifo tce_feeder tce_stream_writer; do tests/unit/run_top_test.sh $unit || exit 1; done'
 
+# Run the power recovery's benches with the probes, and the unit tests of
+# the units that its patches change
+step lp_tile_bench make --no-print-directory bench-tile LEVEL=tce_tile_lanes2_lp BENCH_JOBS="$threads"
+step lp_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2_lp BENCH_JOBS="$threads"
+step lp_units env LANES=2 sh -c 'for unit in tce_projection_lane tce_refit_solver tce_endpoint_fit; do \
+  build/lanes2_lp/src/tests/unit/$unit/run.sh || exit 1; done; \
+  cd build/lanes2_lp/src && for unit in tce_feeder tce_stream_reader; do tests/unit/run_top_test.sh $unit || exit 1; done'
+
 # Take the tile through global placement, its flow checks and equivalence
 step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_placed make --no-print-directory check LEVEL=tce_tile NUM_THREADS="$threads"
@@ -81,6 +99,8 @@ collect signoff_tile_lanes2 "$lanes2_tile_checks"
 collect signoff_top_lanes2 "$lanes2_top_checks"
 collect signoff_tile_lanes2_1100 "$grade_tile_checks"
 collect signoff_top_lanes2_1100 "$grade_top_checks"
+collect signoff_tile_lanes2_lp "$lp_tile_checks"
+collect signoff_top_lanes2_lp "$lp_top_checks"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
