@@ -180,7 +180,52 @@ The 981 placement changes are the 979 removed cells and two stream reader gates 
 repair made larger, which shifted by one site. The 574 clock tree changes are the 420 new
 and 154 removed sinks; no clock buffer was added, removed or moved. Sign-off counts 4,700
 rerouted nets where the ECO stage counts 3,420, the nets whose pins changed or whose cells
-were resized. The difference was not traced.
+were resized.
+
+The gap was traced by comparing the routed wiring (wires, vias and the router's patches)
+of every net in ``build/tce_top/detail_route.def`` with that of the same net in
+``build/tce_top_eco1/eco.def`` and ``final.def``, and by rebuilding the stage's list of
+3,420 nets from the connections and cell masters of the same DEFs. Sign-off's 4,700 is the
+number of nets whose wiring differs, a net present on one side only counting when it has
+wiring, and a run of the frozen check alone (``build/signoff/ecogap_frozen``) gave the same
+figure. The stage leaves out the 988 nets that were removed with their cells, and 299 nets
+that it did not list but whose wires the router cut back or ripped up while it cleared the
+1,055 violations of its first pass. Each of these 299 nets has a changed shape within
+0.5 um of a wire of a listed or removed net, 11 of them differ only in patches, and 5 are
+clock nets. The ``final`` stage's fill changes no wire, no net was renamed and the supply
+nets are unchanged, but sign-off does not list the nets it counts, so the match rests on
+the totals below.
+
+.. list-table:: Nets whose wiring differs from the release 1.0 top
+   :header-rows: 1
+
+   * - Nets
+     - ECO stage
+     - Sign-off
+   * - New nets with wiring
+     - 2,617
+     - 2,617
+   * - New nets of one pin, without wiring
+     - 2
+     - 0
+   * - Listed old nets, rerouted
+     - 796
+     - 796
+   * - Listed old nets, rerouted as before
+     - 5
+     - 0
+   * - Nets removed with their cells
+     - 0
+     - 988
+   * - Unlisted nets rerouted by the router
+     - 0
+     - 288
+   * - Unlisted nets with changed patches only
+     - 0
+     - 11
+   * - Total
+     - 3,420
+     - 4,700
 
 Checks run on the level
 -----------------------
