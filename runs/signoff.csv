@@ -38,6 +38,19 @@ tce_tile_lanes2_1100,setup_slack_ns,0.03328
 tce_tile_lanes2_1100,synth_cells,38763
 tce_tile_lanes2_1100,timed_endpoints,32478
 tce_tile_lanes2_1100,wire_length_um,208908
+tce_tile_lanes2_lp,bench_result_cycle,234
+tce_tile_lanes2_lp,cell_area_um2,6535.86
+tce_tile_lanes2_lp,core_area_um2,9595.74
+tce_tile_lanes2_lp,die_area_um2,9804.29
+tce_tile_lanes2_lp,excepted_endpoints,0
+tce_tile_lanes2_lp,exceptions,1
+tce_tile_lanes2_lp,hold_slack_ns,0.008812
+tce_tile_lanes2_lp,period_ns,1
+tce_tile_lanes2_lp,power_mw,6.95109
+tce_tile_lanes2_lp,setup_slack_ns,0.051421
+tce_tile_lanes2_lp,synth_cells,39155
+tce_tile_lanes2_lp,timed_endpoints,32596
+tce_tile_lanes2_lp,wire_length_um,211749
 tce_top,bench_cycles_per_block,50
 tce_top,cell_area_um2,2077.96
 tce_top,core_area_um2,95004.6
