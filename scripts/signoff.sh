@@ -151,7 +151,6 @@ step grade_rst_n_arrival make --no-print-directory tile-pin-arrivals LEVEL=tce_t
   ARRIVAL_TILE_SIGNOFF="$grade_tile_out" NUM_THREADS="$threads"
 step grade_top_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2_1100 VIEW_SOURCE=final NUM_THREADS="$threads"
 step grade_top_bumps cmp build/tce_top_lanes2_1100/reports/bumps.toml signoff/tce_top_lanes2_1100.bumps.toml
-step grade_grid_early make --no-print-directory grid-early LEVEL=tce_top_lanes2_1100 NUM_THREADS="$threads"
 step grade_top_signoff signoff run signoff/tce_top_lanes2_1100.toml ${signoff_options[@]+"${signoff_options[@]}"} \
   -j "$signoff_threads" --out "$grade_top_out"
 step grade_models make --no-print-directory model-correct LEVEL=tce_top_lanes2_1100 NUM_THREADS="$threads"
@@ -222,8 +221,10 @@ for chain in $chains; do
   fi
 done
 
-# Hold the power recovery's outlines and pins to the derivative's, whose
-# hand-off another chain writes
+# Judge the grade's grid on its power grid stage with the derivative top's
+# sign-off, and hold the power recovery's outlines and pins to the
+# derivative's, all of which another chain writes
+step grade_grid_early make --no-print-directory grid-early LEVEL=tce_top_lanes2_1100 NUM_THREADS="$threads"
 step lp_tile_footprint make --no-print-directory footprint LEVEL=tce_tile_lanes2_lp
 step lp_top_footprint make --no-print-directory footprint LEVEL=tce_top_lanes2_lp
 
