@@ -364,6 +364,15 @@ tile-pin-arrivals: $(BUILD_DIR)/$(ARRIVAL_STAGE).odb
 	  || { grep "^arrival" $(BUILD_DIR)/logs/tile_pin_arrivals_$(ARRIVAL_STAGE).log; exit 1; }
 	@grep "^arrival" $(BUILD_DIR)/logs/tile_pin_arrivals_$(ARRIVAL_STAGE).log
 
+# The tile's rst_n budget, read from its constraints where it is set: the
+# variable rst_n_input_max, or else the maximum input delay on rst_n
+.PHONY: rst-n-budget
+rst-n-budget:
+	@awk '$$1 == "set" && $$2 == "rst_n_input_max" && $$3 ~ /^[0-9.]+$$/ { print $$3; found = 1; exit } \
+	  /^set_input_delay/ && / -max [0-9.]+ / && /get_ports rst_n\]/ { \
+	    for (i = 1; i < NF; i++) if ($$i == "-max") { print $$(i + 1); found = 1; exit } } \
+	  END { exit !found }' $(SDC_FILE) || { echo "rst-n-budget FAIL: no rst_n budget in $(SDC_FILE)" >&2; exit 1; }
+
 # Worst setup slack by path class of a saved stage, for trials and run records
 CLASS_STAGE ?= detail_place
 .PHONY: path-classes

@@ -212,7 +212,8 @@ def main():
     print("\nregisters by clock gate: power, registers, fraction of cycles open")
     for root, watts in by_gate.most_common():
         if root in gates:
-            toggles = rates.get(f"{root}.GCLK", rates.get(gates[root]))
+            # The activity names a kept module's cells with dots where the netlist has slashes
+            toggles = rates.get(f"{root}.GCLK", rates.get(f"{root.replace('/', '.')}.GCLK", rates.get(gates[root])))
             if toggles is None:
                 sys.exit(f"FAIL no activity for the output of {root}")
             state = f"{toggles / clock_rate:6.3f}"

@@ -50,6 +50,15 @@ lp_top_out=build/signoff/top_lanes2_lp_full
 mkdir -p "$log_dir"
 source scripts/steps.sh
 
+# Check a top's latest rst_n arrival at its tiles' pins against the budget
+# that the tile's constraints set
+rst_n_arrival() {
+  local budget
+  budget=$(make --no-print-directory -s rst-n-budget LEVEL="$2") || return 1
+  make --no-print-directory tile-pin-arrivals LEVEL="$1" ARRIVAL_BUDGET_PS="$budget" ARRIVAL_TILE_SIGNOFF="$3" \
+    NUM_THREADS="$threads"
+}
+
 # Copy the variants' sources once, ahead of the chains that share them
 step sources make --no-print-directory lanes2_1100-source lanes2_lp-source LEVEL=tce_top_lanes2_lp
 
@@ -146,9 +155,7 @@ step grade_top_route make --no-print-directory route LEVEL=tce_top_lanes2_1100 N
 step grade_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2_1100 BENCH_JOBS="$threads"
 step grade_top_placed_checks make --no-print-directory check LEVEL=tce_top_lanes2_1100 NUM_THREADS="$threads"
 step grade_top_routed_checks make --no-print-directory check-routed LEVEL=tce_top_lanes2_1100 NUM_THREADS="$threads"
-step grade_rst_n_arrival make --no-print-directory tile-pin-arrivals LEVEL=tce_top_lanes2_1100 \
-  ARRIVAL_BUDGET_PS="$(make --no-print-directory -s rst-n-budget LEVEL=tce_tile_lanes2_1100)" \
-  ARRIVAL_TILE_SIGNOFF="$grade_tile_out" NUM_THREADS="$threads"
+step grade_rst_n_arrival rst_n_arrival tce_top_lanes2_1100 tce_tile_lanes2_1100 "$grade_tile_out"
 step grade_top_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2_1100 VIEW_SOURCE=final NUM_THREADS="$threads"
 step grade_top_bumps cmp build/tce_top_lanes2_1100/reports/bumps.toml signoff/tce_top_lanes2_1100.bumps.toml
 step grade_top_signoff signoff run signoff/tce_top_lanes2_1100.toml ${signoff_options[@]+"${signoff_options[@]}"} \
@@ -180,6 +187,7 @@ step lp_top_route make --no-print-directory route LEVEL=tce_top_lanes2_lp NUM_TH
 step lp_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2_lp BENCH_JOBS="$threads"
 step lp_top_placed_checks make --no-print-directory check LEVEL=tce_top_lanes2_lp NUM_THREADS="$threads"
 step lp_top_routed_checks make --no-print-directory check-routed LEVEL=tce_top_lanes2_lp NUM_THREADS="$threads"
+step lp_rst_n_arrival rst_n_arrival tce_top_lanes2_lp tce_tile_lanes2_lp "$lp_tile_out"
 step lp_top_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2_lp VIEW_SOURCE=final NUM_THREADS="$threads"
 step lp_top_bumps cmp build/tce_top_lanes2_lp/reports/bumps.toml signoff/tce_top_lanes2_lp.bumps.toml
 step lp_top_signoff signoff run signoff/tce_top_lanes2_lp.toml ${signoff_options[@]+"${signoff_options[@]}"} \

@@ -25,8 +25,3 @@ $(BUILD_DIR)/keys/synth.key: | lanes2_1100-source
 BENCH_PERIOD_NS := $(GRADE_PERIOD_NS)
 endif
 
-# The grade's rst_n budget, read from the tile's constraints where it is set
-.PHONY: rst-n-budget
-rst-n-budget:
-	@awk '$$1 == "set" && $$2 == "rst_n_input_max" { print $$3; found = 1 } END { exit !found }' \
-	  constraints/tce_tile_lanes2_1100.sdc || { echo "rst-n-budget FAIL: no rst_n_input_max in the grade's constraints" >&2; exit 1; }
