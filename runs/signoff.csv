@@ -110,3 +110,18 @@ tce_top_lanes2_1100,setup_slack_ns,0.063355
 tce_top_lanes2_1100,synth_cells,10229
 tce_top_lanes2_1100,timed_endpoints,23658
 tce_top_lanes2_1100,wire_length_um,174066
+tce_top_lanes2_lp,bench_cycles_per_block,32
+tce_top_lanes2_lp,bench_drain_cycles,530
+tce_top_lanes2_lp,cell_area_um2,2203.39
+tce_top_lanes2_lp,core_area_um2,110862
+tce_top_lanes2_lp,die_area_um2,112309
+tce_top_lanes2_lp,excepted_endpoints,4
+tce_top_lanes2_lp,exceptions,3
+tce_top_lanes2_lp,hold_slack_ns,0.005866
+tce_top_lanes2_lp,max_delays_ns,1
+tce_top_lanes2_lp,period_ns,1
+tce_top_lanes2_lp,power_mw,114.792
+tce_top_lanes2_lp,setup_slack_ns,0.100199
+tce_top_lanes2_lp,synth_cells,10447
+tce_top_lanes2_lp,timed_endpoints,23673
+tce_top_lanes2_lp,wire_length_um,195764
