@@ -8,8 +8,9 @@ requirements added SR-1 and SR-2. SR-3 was found while the tile schedule was bui
 in the first placement of the top. DR-11 to DR-14 were found when the engine was rebuilt at
 ``LANES`` = 1, and DR-15 in a review of commit ``da2bf24``. DR-16 to DR-20 were found in
 the plan of the output drain change of release 1.1, DR-21 in the plan of the two-lane
-derivative of release 1.2, and DR-22 to DR-31 in the plan of the 1.1 GHz speed grade of
-release 1.3 and its finding on the hand-off timing models.
+derivative of release 1.2, DR-22 to DR-31 in the plan of the 1.1 GHz speed grade of
+release 1.3 and its finding on the hand-off timing models, and DR-32 to DR-36 in the plan
+of the power recovery of release 1.4.
 Each fault up to SR-4 is fixed in *SUTTON-TCE plan* and
 *SUTTON-TCE interface*, DR-11 to DR-15 in the outlines, the plan, the lane header,
 testbenches and scripts, DR-16 to DR-20 in the ECO level's patches, scripts and sign-off
@@ -356,3 +357,51 @@ covers it.
      - the released GDS sums in the release run, the flat timing's period check seen to
        fail (run record *Flat timing at the level's own period*), and sign-off's power and IR
        checks of the grade
+   * - DR-32
+     - The power recovery's first plan gated the 128 data bits of both through-buses on a
+       valid beat, but the locked tile bench compares ``in_e_data``, ``in_e_format`` and
+       ``res_e_data`` with the west pins of the last edge whatever the valid bit, so every
+       tile run would fail at the first idle edge.
+     - serious
+     - The through-bus registers are not gated. The recovered tile's pins behave as the
+       derivative's in every cycle.
+     - the locked tile bench on ``tce_tile_lanes2_lp`` in the release run, in CI and in
+       sign-off's bench and gate-level runs
+   * - DR-33
+     - The tile's power figure comes from ``test=spaced``, whose random idle-cycle bus data
+       the engine's feeder never drives, so gating the buses would have counted bench-only
+       toggling as a saving.
+     - serious
+     - The buses stay as they are, so both figures carry the same bench traffic. The
+       breakdown gives the through-bus registers' and their logic's share, and the
+       integration notes state that the tile figure is high for the engine by it.
+     - the breakdown in run record *Power recovery of the two-lane derivative*, and
+       sign-off's power goals of both levels
+   * - DR-34
+     - A clock gate on a bus register would take its enable from ``in_w_valid`` with no
+       cycle to spare, behind the subtree's early clock and the pin's hold pad.
+     - minor
+     - No gate sits on the through-buses. Every new gate enable is a register output: the
+       solver's ``stepping`` and ``forming`` registers, set from the timeline a cycle
+       ahead, the lanes' valid bits, and the feeder's and reader's registered read
+       enables.
+     - the recovered tile's and top's sign-off timing
+   * - DR-35
+     - The SRAM enables and the block buffer's four gates were already in the RTL, and no
+       planned change touched a top register, though all 3,534 of the top's registers ran
+       on the free clock.
+     - serious
+     - The two means are dropped. The feeder's and the stream reader's capture registers
+       load only in the cycle after a read, behind gates on the registered read enables
+       (RTL means 3).
+     - the top's breakdown in the run record and sign-off's power goal of
+       ``tce_top_lanes2_lp``
+   * - DR-36
+     - Nine levels one after another take about 4.7 hours on eight threads, close to the
+       time within which a run must end.
+     - minor
+     - ``make release`` runs four chains of levels side by side (release 1.0 and 1.1's
+       three levels, the derivative, the speed grade and the power recovery), with the
+       layout stages at the eight threads that the released layouts were made with and
+       sign-off at its own thread count.
+     - the release 1.4 record, with the split and the time

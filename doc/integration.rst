@@ -291,6 +291,64 @@ tile's own sign-off on the tile bench's ``test=spaced`` run at 0.909 ns.
 The SRAM figure is an estimate, as for the derivative, and may be low at the grade's access
 rate.
 
+Power recovery of release 1.4
+-----------------------------
+
+Release 1.4 re-implements the two-lane derivative with less power at the same 1.0 GHz clock
+and 500 Mtexel/s, as the levels ``tce_tile_lanes2_lp`` and ``tce_top_lanes2_lp``, whose
+hand-off folders are ``build/tce_tile_lanes2_lp/handoff`` and
+``build/tce_top_lanes2_lp/handoff``. You can take it in place of the derivative without a
+change of the SoC's floorplan. The cell names stay ``tce_tile`` and ``tce_top``, and the
+outlines (624.564 x 179.820 um for ``tce_top``, 57.456 x 170.640 um for ``tce_tile``), the
+pin order and every pin's position and layer are the derivative's. ``make footprint``
+compares each level's hand-off LEF with the derivative's, outline and every pin's layers
+and shapes, and fails on any difference. The bump feed points, the port budgets, the
+function, the cycle counts and every output bit are the derivative's too.
+
+Four RTL patches put clock gates on registers whose value is not read in some cycles: the
+refit dividers, the projection lanes' data registers, the solver's difference register, and
+the feeder's and the stream reader's capture registers (*SUTTON-TCE plan*, sections *RTL
+freeze* and *Release 1.4: power recovery of the derivative*). Each new gate takes
+``scan_en`` as its test enable and is forced on while reset is asserted, so scan and reset
+behave as in the derivative. The tile's clock tree is built for power, and the routed
+layouts are downsized where slack allows.
+
+.. list-table:: Power at TT against the derivative
+   :header-rows: 1
+
+   * - Part
+     - Derivative (mW)
+     - Power recovery (mW)
+   * - Eight tiles
+     - 8 x 7.865 = 62.9
+     - 8 x 6.951 = 55.6
+   * - Six SRAMs, assumed 6.0 mW each and the fakeram's Liberty figure
+     - 52.9
+     - 53.0
+   * - The top's own cells
+     - 7.30
+     - 6.22
+   * - Engine
+     - 123.2
+     - 114.8
+
+The tile's figure comes from its own sign-off on the tile bench's ``test=spaced`` run, and
+sign-off counts each tile instance at it. That bench drives random data on both buses in
+idle cycles, where the engine's feeder drives zero, so each bit of the tile's west bus pins
+toggles 0.50 times a cycle there and 0.038 times or less in the engine's workload. The
+through-bus registers, their logic and the east pins' drivers take 1.56 mW of the recovered
+tile, and most of that is bench traffic. As an estimate, the tile figure is about 1 mW high
+for a tile in the engine, and the engine figure about 8 mW high. The buses are not gated,
+so that the tile's pins behave as the derivative's at every edge.
+
+The timing models follow the convention of section *Hand-off views*. Compared with the
+sign-off of the same layout (``make model-compare LEVEL=tce_top_lanes2_lp``), every arc of
+the recovery's ``tce_top`` models gives 2.3 ps or more less slack than sign-off, so you add
+nothing to them, except the ``rst_n`` setup arc, which gives 229.9 to 383.6 ps more. Read
+the corrected models of ``build/tce_top_lanes2_lp/handoff_corrected``, in which only that
+arc is moved. The figures are those of runs lp tile-3 and lp top-1 (run record *Power
+recovery of the two-lane derivative*).
+
 Hand-off views
 --------------
 

@@ -463,6 +463,30 @@ was reopened for these changes:
        and for none ahead of the pop (``03_pop_counters.patch``)
      - the grade's second top layout, classes ``u_feeder/ready_strips`` at -25.2 ps and
        ``u_config_queue/count`` at -18.3 ps behind the tree
+   * - release 1.4, means 1
+     - each refit divider steps only from its load to its read, behind a clock gate on the
+       register ``stepping``, set from the solver's timeline a cycle ahead
+       (``variants/lanes2_lp/01_divider_steps.patch``)
+     - the derivative's tile power breakdown, in which the dividers' 372 registers on the
+       fit's gate, open in 64.5% of cycles, took 0.43 mW of 7.865 mW (run record *Power
+       recovery of the two-lane derivative*)
+   * - release 1.4, means 2
+     - the projection lanes' wide data registers load only when the stage before holds a
+       valid texel, behind one gate a stage on that stage's valid bit
+       (``02_lane_stages.patch``)
+     - the same breakdown, in which the lanes' data registers took about 0.75 mW while the
+       lanes were valid in 37.5% of cycles, and the error stages in 12.5%
+   * - release 1.4, means 3
+     - the feeder's and the stream reader's capture registers load only in the cycle after
+       a read, behind gates on the registered read enables (``03_top_captures.patch``)
+     - the derivative's top breakdown, in which all 3,534 top registers ran on the free
+       clock and the captures took 1.01 mW of the top's own 7.30 mW (DR-35)
+   * - release 1.4, means 4
+     - the refit solver's difference register loads only in the seven cycles whose products
+       are read, behind a gate on the register ``forming`` (``04_solver_difference.patch``)
+     - the first recovered tile at 7.095 mW against the goal of 7.07 mW, in which the
+       solver's operand and difference registers were the largest group left on the fit's
+       gate
 
 The new lane count called for no RTL timing fix. The trial synthesis estimated -208 ps of
 worst slack, but the placed tile met setup at SS by +12.5 ps with scan flops, clock gates,
@@ -781,3 +805,108 @@ its signed-off 8.96 mW, each SRAM at 6 mW and the top's logic scaled to 909 ps. 
 0.85% on each rail against the top's share of 2% (run record *The top's power grid before
 placement*). The SLVT cap is held by the flow: every layout stage of the grade counts the
 SLVT share of what it loads, adds no SLVT cell from 30% on and stops above 35%.
+
+Release 1.4: power recovery of the derivative
+---------------------------------------------
+
+Release 1.4 re-implements the two-lane derivative with less power at the same clock, rate,
+footprint and pins, so that the SoC can take it in place of the derivative with no change
+of its floorplan. It is built from synthesis as the levels ``tce_tile_lanes2_lp`` and
+``tce_top_lanes2_lp``, from the derivative's copy with the recovery's own RTL patches
+applied after it, under ``build/lanes2_lp/src``. The cell names stay ``tce_tile`` and
+``tce_top``. Everything the SoC sees is the derivative's: function, ports, interface, block
+order, labels, 32 cycles a block, drain, every tile's latency of 250 cycles, the pin order,
+every pin's position and layer, and the outlines of 57.456 x 170.640 um and 624.564 x
+179.820 um. The constraints are the derivative's own files, and releases 1.0 to 1.3 do not
+change.
+
+The goals are on sign-off's ``power_mw`` at TT, on the same workloads as the derivative's:
+the first run of each level's bench (``test=spaced`` for the tile, one block every 256
+cycles, and ``test=workload`` for the engine), with the derivative's runs in the same order
+and the same case files.
+
+.. list-table:: Power goals of the recovery
+   :header-rows: 1
+
+   * - Level
+     - Derivative
+     - Goal
+     - Derived from
+   * - ``tce_tile_lanes2_lp``
+     - 7.865 mW
+     - at most 7.07 mW
+     - the derivative's tile less 10%
+   * - ``tce_top_lanes2_lp``
+     - 123.2 mW
+     - at most 116.1 mW
+     - 10% off the eight tiles and the top's own cells (70.2 mW), with the SRAMs' 52.9 mW
+       unchanged
+
+Sign-off counts each tile instance at the tile's own figure, so the top's goal holds when
+the tiles are at 7.07 mW and the top's own cells come down from 7.30 to about 6.6 mW.
+Glitch power is not counted, because the activity comes from a run without cell delays.
+
+The tile's through-bus registers keep loading at every edge, because the locked tile bench
+checks that ``in_e_data``, ``in_e_format`` and ``res_e_data`` copy their west pins at every
+edge whatever the valid bit. The means are clock gates on registers whose value is not read
+in some cycles. Each gate has ``scan_en`` as its test enable and is forced on while reset is
+asserted, as the existing gates are, and each enable is a register output. The registers
+that now hold are these:
+
+.. list-table:: Registers that hold in the power recovery
+   :header-rows: 1
+
+   * - Registers
+     - Load in the cycles of
+     - Not read
+   * - ``u_fit.solvers[s].solver.dividers[d].divider`` (``remainder``, ``bits``,
+       ``negative``, ``saturated``)
+     - the divider's load, ``timeline[3 + d]``, through its eighth step, ``timeline[11 + d]``,
+       from the register ``stepping[d]``
+     - in any cycle but ``timeline[12 + d]``, in which the quotient is taken into
+       ``results``
+   * - ``u_fit.solvers[s].solver.difference``
+     - ``timeline[1]`` to ``timeline[7]``, from the register ``forming``
+     - in any cycle but ``timeline[2]`` (the determinant) and ``timeline[3]`` to
+       ``timeline[8]`` (the dividers' numerators)
+   * - ``u_fit.lanes[j].lane`` ``texel1`` and ``direction1``
+     - ``issue_valid``
+     - while ``valid1`` is low
+   * - ``texel3`` and ``dot3``
+     - ``valid1``
+     - while ``valid3`` is low
+   * - ``texel4``, ``position4`` and ``weight4``
+     - ``valid3``
+     - while ``valid4`` is low
+   * - ``sum_position``, ``sum_weight``, ``sum_weight_square``, ``sum_texel`` and
+       ``product5``
+     - ``valid4``
+     - while ``sum_valid`` is low. The fit's sums take them only through ``sum_member``,
+       which loads every cycle and is low with ``valid4``, and the records and the palette
+       step only with ``sum_valid``.
+   * - ``distance6``
+     - ``sum_valid``
+     - while ``valid6`` is low
+   * - ``error_value``
+     - ``valid6``
+     - while ``error_valid`` is low
+   * - ``u_feeder`` ``capture0`` to ``capture3``
+     - the cycle after a read of their SRAM, ``stage1_row[k]``
+     - in any cycle but that of ``stage2_row[k]``, which takes the row into ``in_w_data``
+   * - ``u_reader`` ``capture0`` and ``capture1``
+     - the cycle after a read, ``stage1_valid``
+     - in any cycle but that of ``stage2_valid``, which takes the block into the FIFO
+
+The lanes' valid bits, flags, ``sum_member`` and control fields load every cycle as before.
+No port, cycle count or output bit changes, so the result register still loads at step 234.
+
+The layout keeps the derivative's outline and pins. The floorplan is sized to the kept
+outline from the synthesized cell area instead of from the 58% rule, and ``make check``
+holds the starting utilization to the band of 56% to 60%. The clock tree is built for
+power: leaf clusters are filled up to 64 sinks, 100 um or the slew that the clock slew bar
+allows (70 ps at SS, where the tree is built, for 60 ps at TT), the tree sizes each buffer
+to its load from ``BUFx6f``, ``BUFx8`` and ``BUFx12``, and no clock gate is copied. After
+routing, the ECO stage downsizes logic cells one step where their output has twice the floor
+of 60 ps of setup slack and the slack through them stays over the floor, keeps each cell's
+threshold voltage, and mends slew and hold again to the level's margins. The SLVT cap of the
+speed grade holds at every stage.

@@ -254,3 +254,43 @@ overflow or DRC count.
      - the layouts of tile-4, top-7, eco1, tile2-1, top2-1, grade tile-1 and grade top-3,
        byte-equal
      - *Release 1.3*
+   * - lp tile-1
+     - recovery patches 1 and 2 on the derivative's copy, first power tree
+     - final layout and GDS, sign-off's power check alone
+     - +9.4 placed, +19.3 final (flow)
+     - 0
+     - +4.3 (flow) at FF
+     - none
+     - 0
+     - 40,130, 6,313 placed; 7.095 mW
+     - *Power recovery of the two-lane derivative*
+   * - lp tile-2
+     - patches 1, 2 and 4, the tree's leaf clusters to the slew bar
+     - final layout and GDS, whole sign-off (27 checks pass)
+     - +9.7 placed, +42.4 final (flow), +46.6 (sign-off)
+     - 0
+     - +6.1 (flow), +6.9 (sign-off) at FF
+     - none
+     - 0
+     - 40,809, 6,350 placed; 7.042 mW
+     - *Power recovery of the two-lane derivative*
+   * - lp tile-3
+     - lp tile-2 with the ECO stage's downsizing
+     - final layout and GDS, whole sign-off with ``--record`` (27 checks pass)
+     - +9.7 placed, +41.0 final (flow), +51.4 (sign-off)
+     - 0
+     - +8.3 (flow), +8.8 (sign-off) at FF
+     - none
+     - 0
+     - 40,809, 6,350 placed, 45,389 routed; 6.951 mW
+     - *Power recovery of the two-lane derivative*
+   * - lp top-1
+     - patches 1 to 4, on lp tile-3
+     - final layout and GDS, whole sign-off with ``--record`` (29 checks pass)
+     - +46.5 placed, +34.4 final (flow), +100.2 (sign-off)
+     - 0
+     - +0.0 (flow), +5.9 (sign-off) at FF
+     - none
+     - 0
+     - 2,165 um2 placed of the top's own cells; 114.8 mW
+     - *Power recovery of the two-lane derivative*
