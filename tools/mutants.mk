@@ -24,6 +24,7 @@ mutant_unit_divider_negative := tce_tile
 mutant_unit_palette_third := tce_endpoint_fit
 mutant_unit_divider_hold := tce_endpoint_fit
 mutant_unit_link_valid := tce_tile
+mutant_unit_stage_gate := tce_tile
 
 # Power-up of the registers that no reset sets, empty for the checker's own
 # default. chosen_after_reset weakens the claim, and its verdict says so.
