@@ -743,3 +743,25 @@ The three mutants therefore stay survivors at all four levels. Their reasons in 
 above, which were argued at ``LANES`` = 2, rest on reasoning and simulation and were not
 proved here. The weaker claim that the checker suggested, ``unset_registers:
 chosen_after_reset``, was not tried, nor was a larger budget.
+
+Power recovery of release 1.4
+-----------------------------
+
+Sign-off's draw at ``tce_tile_lanes2_lp`` leaves release 1.0's two tile survivors
+(``hand_gate`` and ``axis_shift``), and at ``tce_top_lanes2_lp`` release 1.0's fit set-up
+survivor in ``u_tile6`` and one new control survivor: ``~rst_n`` stuck at 0 in the clock gate
+of a projection lane's fifth stage (``u_tile5.u_fit.lanes[0].lane.stages[4]``), whose
+registers (``distance6``) have no reset and are read only while ``valid6`` is high. The
+mutation was written as ``tests/mutants/stage_gate.patch``, which takes the reset term out
+of the fifth stage's gate in both lanes, and tried on the tile with the recovery's RTL:
+
+.. code-block:: text
+
+   make mutant-proof MUTANT=stage_gate LEVEL=tce_tile_lanes2_lp MUTANT_SDC=constraints/tce_tile.sdc \
+     MUTANT_DIR=build/mut_lp MUTANT_THREADS=2
+   mutant stage_gate on tce_tile from build/lanes2_lp/src/rtl with TCE_LANES=2: undecided after 1578 s:
+     no answer within the budget: the search for a relation used up its share at 1565 s;
+     no relation between the registers was found (1578 s)
+
+The run shared the machine with the release run, at two threads. The survivor therefore
+stays, with its reason argued and not proved.
