@@ -341,8 +341,10 @@ tile, and most of that is bench traffic. As an estimate, the tile figure is abou
 for a tile in the engine, and the engine figure about 8 mW high. The buses are not gated,
 so that the tile's pins behave as the derivative's at every edge.
 
-The timing models follow the convention of section *Hand-off views*. Compared with the
-sign-off of the same layout (``make model-compare LEVEL=tce_top_lanes2_lp``), every arc of
+The timing models are written from the recovery's own layouts, and you must read them in
+place of the derivative's. The top's mean clock latency at SS is 422.4 ps against the
+derivative's 387.6 ps (sign-off's ``clock_latency``), and its arcs move with it. They follow the convention of section *Hand-off views*.
+Compared with the sign-off of the same layout (``make model-compare LEVEL=tce_top_lanes2_lp``), every arc of
 the recovery's ``tce_top`` models gives 2.3 ps or more less slack than sign-off, so you add
 nothing to them, except the ``rst_n`` setup arc, which gives 229.9 to 383.6 ps more. Read
 the corrected models of ``build/tce_top_lanes2_lp/handoff_corrected``, in which only that

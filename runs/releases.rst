@@ -8,7 +8,8 @@ current, and the run records named here hold the details.
 Release 1.2, commit ``0c85bab``, adds the two-lane derivative beside release 1.1's three
 levels. Its figures are in run records *Two-lane derivative* and *Release 1.2*. Release
 1.3 adds the derivative's 1.1 GHz speed grade, and its figures are in run records *1.1 GHz
-speed grade* and *Release 1.3*.
+speed grade* and *Release 1.3*. Release 1.4 adds the derivative's power recovery, whose
+figures are in run records *Power recovery of the two-lane derivative* and *Release 1.4*.
 
 Releases 1.0 and 1.1
 --------------------
@@ -196,3 +197,19 @@ Items closed by release 1.2
   the old case of 351 blocks made none wait at two lanes. The bench's check is unchanged.
 * The cause of the output drain ECO's 637 added hold buffers is stated from its hold paths
   (run record *Output drain ECO*).
+
+Items closed by release 1.3
+---------------------------
+
+* The derivative's 1.1 GHz speed grade signs off at both levels with the locked limits at
+  0.909 ns (550 Mtexel/s), in outlines derived from its own synthesized area, with the SLVT
+  cap held by the flow and three RTL fixes that change no port or cycle.
+* Releases 1.0 to 1.2 still rebuild byte-equal, because the grade's period and budgets are
+  in constraint files of its own.
+* Flat timing reads each level's own constraints, prints the period it read and fails on
+  another, and gives the tops' ``scan_en`` paths into the tiles in ``shift``.
+* The top's grid was judged at the grade's first floorplan, before placement.
+* The hand-off models' convention is stated and compared with the sign-off command's
+  timing by class, mode and corner. The one optimistic arc, ``rst_n`` setup at the tops, is
+  moved in corrected models of their own, and a TT shift model is written.
+* DR-22 to DR-31 have their rows in *SUTTON-TCE design review*.
