@@ -11,6 +11,21 @@ levels. Its figures are in run records *Two-lane derivative* and *Release 1.2*. 
 speed grade* and *Release 1.3*. Release 1.4 adds the derivative's power recovery, whose
 figures are in run records *Power recovery of the two-lane derivative* and *Release 1.4*.
 
+Release 1.3
+-----------
+
+**Release 1.3.** Release 1.3 is commit ``0ae5f26``. ``make release`` on a fresh clone of
+it, beside the locked limits, with an empty build folder and an empty ``HOME``, built all
+seven levels in 221 min 37 s on eight threads and gave ``SIGNOFF PASS`` at the release bars
+for ``tce_tile`` (28 checks), ``tce_top`` (30), ``tce_top_eco1`` (31), ``tce_tile_lanes2``
+(28), ``tce_top_lanes2`` (30), ``tce_tile_lanes2_1100`` (27) and ``tce_top_lanes2_1100``
+(30), with every own check passing and the seven hand-off folders and four folders of
+corrected models in a manifest of 122 files (run record *Release 1.3*). The five GDS files
+of releases 1.1 and 1.2 came out with their release 1.2 sums, and the grade's two with
+those of runs grade tile-1 and grade top-3. Every figure below holds for that release run.
+The later commits change only documents and run records. Earlier releases are in *Release
+history*.
+
 Releases 1.0 and 1.1
 --------------------
 

@@ -294,3 +294,16 @@ overflow or DRC count.
      - 0
      - 2,165 um2 placed of the top's own cells; 114.8 mW
      - *Power recovery of the two-lane derivative*
+   * - release 1.4
+     - ``1687e7f``, ``make release`` from a fresh clone, four chains side by side
+     - nine levels to GDS, sign-off at the release bars, hand-off
+     - the seven released levels as in release 1.3; +41.0 lp tile, +34.4 lp top (flow);
+       +51.4 and +100.2 (sign-off)
+     - 0
+     - the seven released levels as in release 1.3; +8.3 and +0.0 (flow), +8.8 and +5.9
+       (sign-off) at FF
+     - none
+     - 0
+     - the layouts of tile-4, top-7, eco1, tile2-1, top2-1, grade tile-1, grade top-3,
+       lp tile-3 and lp top-1, byte-equal
+     - *Release 1.4*
