@@ -1,5 +1,5 @@
 Power recovery of the two-lane derivative
-========================================
+=========================================
 
 The derivative signs off at 7.865 mW for each tile and 123.2 mW for the engine, at TT on
 the first run of each bench. The recovery's levels ``tce_tile_lanes2_lp`` and
