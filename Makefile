@@ -23,11 +23,19 @@ GRADE_LEVEL := $(filter $(GRADE_LEVELS),$(LEVEL))
 # The derivative's power recovery of release 1.4 has two levels of its own,
 # built from the derivative's copy with the recovery's patches applied, on
 # the derivative's constraints, outline and pins
-LP_LEVELS := tce_tile_lanes2_lp tce_top_lanes2_lp
 LP_SOURCE_DIR := build/lanes2_lp/src
+
+# Release 1.5 builds the recovery's top again with spare cells, on the
+# recovery's sources and tile, and makes a change of the configuration
+# packet on that base's routed database in metal only, from a patched copy
+SPARES_LEVEL := tce_top_lanes2_lp_spares
+ECO2_LEVEL := tce_top_lanes2_lp_eco2
+ECO2_SOURCE_DIR := build/$(ECO2_LEVEL)/src
+LP_LEVELS := tce_tile_lanes2_lp tce_top_lanes2_lp $(SPARES_LEVEL) $(ECO2_LEVEL)
 LP_LEVEL := $(filter $(LP_LEVELS),$(LEVEL))
+ECO2_ACTIVE := $(filter $(ECO2_LEVEL),$(LEVEL))
 LANES2_LEVEL := $(filter $(LANES2_LEVELS) $(GRADE_LEVELS) $(LP_LEVELS),$(LEVEL))
-VARIANT_SOURCE_DIR := $(if $(GRADE_LEVEL),$(GRADE_SOURCE_DIR),$(if $(LP_LEVEL),$(LP_SOURCE_DIR),$(LANES2_SOURCE_DIR)))
+VARIANT_SOURCE_DIR := $(if $(GRADE_LEVEL),$(GRADE_SOURCE_DIR),$(if $(ECO2_ACTIVE),$(ECO2_SOURCE_DIR),$(if $(LP_LEVEL),$(LP_SOURCE_DIR),$(LANES2_SOURCE_DIR))))
 BASE_LEVEL := $(if $(filter $(ECO_LEVEL),$(LEVEL)),tce_top,$(if $(LANES2_LEVEL),$(firstword $(subst _lanes2, ,$(LEVEL))),$(LEVEL)))
 
 RTL_DIR ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),$(ECO_SOURCE_DIR)/rtl,$(if $(LANES2_LEVEL),$(VARIANT_SOURCE_DIR)/rtl,rtl))
@@ -81,8 +89,12 @@ export MACRO_GDS GDS_ALLOW_EMPTY
 
 # Script of a stage: flow/top_STAGE.tcl where the level has its own
 base_stage_script = $(if $(filter $(1),$(OWN_STAGE_SCRIPTS)),flow/top_$(1).tcl,flow/$(1).tcl)
-# The power recovery's ECO stage runs the level's own, then downsizes.
-stage_script = $(if $(and $(LP_LEVEL),$(filter eco,$(1))),flow/eco_power.tcl,$(call base_stage_script,$(1)))
+# The power recovery's ECO stage runs the level's own, then downsizes. The
+# spare cells' base adds its spares in global placement, and the metal-only
+# change has an ECO stage of its own.
+lp_stage_script = $(if $(ECO2_ACTIVE),flow/eco_spares.tcl,flow/eco_power.tcl)
+stage_script = $(if $(and $(filter $(SPARES_LEVEL),$(LEVEL)),$(filter global_place,$(1))),flow/top_spares.tcl,$\
+  $(if $(and $(LP_LEVEL),$(filter eco,$(1))),$(lp_stage_script),$(call base_stage_script,$(1))))
 
 .PHONY: all synth floorplan place route check equivalence ci-flow early-def early image record-picture views clean-level FORCE
 .DELETE_ON_ERROR:
@@ -152,7 +164,7 @@ $(output_$(1)): $(BUILD_DIR)/keys/$(1).key | $(output_$(previous_$(1)))
 	$$(call layout_cmd,$(1)); \
 	echo "$(1) took $$$$(($$$$(date +%s) - start)) s"
 endef
-LEVEL_STAGES := $(if $(filter $(ECO_LEVEL),$(LEVEL)),eco final,$(LAYOUT_STAGES))
+LEVEL_STAGES := $(if $(filter $(ECO_LEVEL) $(ECO2_LEVEL),$(LEVEL)),eco final,$(LAYOUT_STAGES))
 $(foreach stage,$(LEVEL_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The stages behind the clock tree also read the scene set-up, the
@@ -183,7 +195,8 @@ ECO_HOLD_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 0
 ECO_CAP_MARGIN ?= 0
 ECO_CHANGES ?=
--include eco/eco1/eco1.mk variants/lanes2/lanes2.mk variants/lanes2_1100/lanes2_1100.mk variants/lanes2_lp/lanes2_lp.mk
+-include eco/eco1/eco1.mk variants/lanes2/lanes2.mk variants/lanes2_1100/lanes2_1100.mk variants/lanes2_lp/lanes2_lp.mk \
+  eco/eco2/eco2.mk
 ifeq ($(BASE_LEVEL),tce_top)
 unexport $(ECO_VARIABLES)
 endif
@@ -314,7 +327,7 @@ clean-level:
 	rm -rf $(BUILD_DIR)
 
 # Placed checks against the floorplan and scan plan, at either level
-CHECK_STAGE ?= $(if $(filter $(ECO_LEVEL),$(LEVEL)),final,detail_place)
+CHECK_STAGE ?= $(if $(filter $(ECO_LEVEL) $(ECO2_LEVEL),$(LEVEL)),final,detail_place)
 check: $(output_$(CHECK_STAGE))
 	@CHECK_DB=$(output_$(CHECK_STAGE)) $(call layout_cmd,check_placed)
 	@grep -E "^(pass|FAIL|n/a|  |all)" $(BUILD_DIR)/logs/check_placed.log

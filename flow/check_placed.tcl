@@ -16,8 +16,8 @@ set core [$block getCoreArea]
 source flow/checks.tcl
 
 # Outlines frozen with the RTL of each level (*SUTTON-TCE plan*, sections
-# *Floorplan*, *Two-lane derivative*, *1.1 GHz speed grade* and *Power
-# recovery of the derivative*), in um
+# *Floorplan*, *Two-lane derivative*, *1.1 GHz speed grade*, *Power
+# recovery of the derivative* and *Spare cells and a metal-only change*), in um
 set frozen_outlines {
   tce_tile        {54.432 162.000}
   tce_top         {600.372 171.180}
@@ -28,6 +28,8 @@ set frozen_outlines {
   tce_top_lanes2_1100  {628.020 181.980}
   tce_tile_lanes2_lp {57.456 170.640}
   tce_top_lanes2_lp  {624.564 179.820}
+  tce_top_lanes2_lp_spares {624.564 179.820}
+  tce_top_lanes2_lp_eco2   {624.564 179.820}
 }
 set tile_channel_max 10.0
 

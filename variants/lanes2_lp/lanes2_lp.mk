@@ -30,9 +30,10 @@ export ECO_BASE_SCRIPT := $(call base_stage_script,eco)
 $(BUILD_DIR)/keys/eco.key: private LAYOUT_INPUTS += $(ECO_BASE_SCRIPT)
 endif
 
-# Outline and pins of a recovered level against the derivative's
+# Outline and pins of a recovered level against the derivative's, and of
+# release 1.5's levels against the recovery's top
 # Both hand-off LEFs must agree in size and in every pin's layers and shapes.
-FOOTPRINT_REFERENCE = build/$(patsubst %_lp,%,$(LEVEL))/handoff/$(TOP).lef
+FOOTPRINT_REFERENCE = build/$(if $(filter $(SPARES_LEVEL) $(ECO2_LEVEL),$(LEVEL)),tce_top_lanes2_lp,$(patsubst %_lp,%,$(LEVEL)))/handoff/$(TOP).lef
 .PHONY: footprint
 footprint:
 	@test -n "$(LP_LEVEL)" || { echo "footprint FAIL: give a power recovery level"; exit 1; }
