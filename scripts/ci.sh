@@ -54,6 +54,13 @@ signoff run signoff/tce_top_lanes2_lp.toml --only lock,design,bench -j "$threads
   --out build/signoff/ci_top_lanes2_lp > "$log_dir/signoff_top_lanes2_lp.log" 2>&1 &
 lp_top_checks=$!
 
+# Apply the metal-only change's patches to a copy of the power recovery's
+# sources and start sign-off's function checks of the ECO level on it
+step eco2_source make --no-print-directory eco2-source LEVEL=tce_top_lanes2_lp_eco2
+signoff run signoff/tce_top_lanes2_lp_eco2.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci_top_lanes2_lp_eco2 > "$log_dir/signoff_top_lanes2_lp_eco2.log" 2>&1 &
+eco2_checks=$!
+
 # Check the reference model and the unit tests
 step model python3 model/tce_model.py check --count 100
 step unit make --no-print-directory unit
@@ -83,6 +90,13 @@ step lp_units env LANES=2 sh -c 'for unit in tce_projection_lane tce_refit_solve
   build/lanes2_lp/src/tests/unit/$unit/run.sh || exit 1; done; \
   cd build/lanes2_lp/src && for unit in tce_feeder tce_stream_reader; do tests/unit/run_top_test.sh $unit || exit 1; done'
 
+# Run the metal-only change's engine bench with the probes, its config run
+# on its own RTL and on the recovery's, which must fail, and its stream
+# writer unit test
+step eco2_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2_lp_eco2 BENCH_JOBS="$threads"
+step eco2_config_check make --no-print-directory eco2-config-check LEVEL=tce_top_lanes2_lp_eco2 ECO2_JOBS="$threads"
+step eco2_unit env LANES=2 sh -c 'cd build/tce_top_lanes2_lp_eco2/src && tests/unit/run_top_test.sh tce_stream_writer'
+
 # Take the tile through global placement, its flow checks and equivalence
 step tile_flow make --no-print-directory ci-flow LEVEL=tce_tile NUM_THREADS="$threads"
 step tile_placed make --no-print-directory check LEVEL=tce_tile NUM_THREADS="$threads"
@@ -101,6 +115,7 @@ collect signoff_tile_lanes2_1100 "$grade_tile_checks"
 collect signoff_top_lanes2_1100 "$grade_top_checks"
 collect signoff_tile_lanes2_lp "$lp_tile_checks"
 collect signoff_top_lanes2_lp "$lp_top_checks"
+collect signoff_top_lanes2_lp_eco2 "$eco2_checks"
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of the nine levels from a clean build
+# Sign-off of the eleven levels from a clean build
 
 set -u
 cd "$(dirname "$0")/.."
@@ -21,7 +21,8 @@ elif [ $# -gt 0 ]; then
 fi
 if [ "$release" -eq 1 ]; then
   for level_dir in build/tce_tile build/tce_top build/tce_top_eco1 build/tce_tile_lanes2 build/tce_top_lanes2 \
-    build/tce_tile_lanes2_1100 build/tce_top_lanes2_1100 build/tce_tile_lanes2_lp build/tce_top_lanes2_lp; do
+    build/tce_tile_lanes2_1100 build/tce_top_lanes2_1100 build/tce_tile_lanes2_lp build/tce_top_lanes2_lp \
+    build/tce_top_lanes2_lp_spares build/tce_top_lanes2_lp_eco2; do
     if [ -e "$level_dir" ]; then
       echo "release refused: $level_dir exists, and a release builds every level from an empty build." >&2
       echo "Start from a fresh clone, or move every level's build folder aside." >&2
@@ -47,6 +48,8 @@ grade_tile_out=build/signoff/tile_lanes2_1100_full
 grade_top_out=build/signoff/top_lanes2_1100_full
 lp_tile_out=build/signoff/tile_lanes2_lp_full
 lp_top_out=build/signoff/top_lanes2_lp_full
+spares_out=build/signoff/top_lanes2_lp_spares_full
+eco2_out=build/signoff/top_lanes2_lp_eco2_full
 mkdir -p "$log_dir"
 source scripts/steps.sh
 
@@ -200,6 +203,49 @@ step lp_pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top_lane
 step lp_tile_scan_shift make --no-print-directory scan-shift LEVEL=tce_tile_lanes2_lp NUM_THREADS="$threads"
 step lp_top_scan_shift make --no-print-directory scan-shift LEVEL=tce_top_lanes2_lp
 step lp_reset_xcheck make --no-print-directory reset-xcheck LEVEL=tce_top_lanes2_lp
+
+# Build the recovery's top again with spare cells on the same tile, run the
+# metal-only change on it as a trial before the base is signed off, then
+# sign off both, one after the other, since a fifth top sign-off beside the
+# other chains' would not fit in memory
+step spares_route make --no-print-directory route LEVEL=tce_top_lanes2_lp_spares NUM_THREADS="$threads"
+step spares_placed_checks make --no-print-directory check LEVEL=tce_top_lanes2_lp_spares NUM_THREADS="$threads"
+step spares_routed_checks make --no-print-directory check-routed LEVEL=tce_top_lanes2_lp_spares NUM_THREADS="$threads"
+step spares_map make --no-print-directory spare-map LEVEL=tce_top_lanes2_lp_spares NUM_THREADS="$threads"
+step spares_rst_n_arrival rst_n_arrival tce_top_lanes2_lp_spares tce_tile_lanes2_lp "$lp_tile_out"
+step eco2_route make --no-print-directory route LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
+step spares_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2_lp_spares VIEW_SOURCE=final NUM_THREADS="$threads"
+step spares_footprint make --no-print-directory footprint LEVEL=tce_top_lanes2_lp_spares
+step spares_bumps cmp build/tce_top_lanes2_lp_spares/reports/bumps.toml signoff/tce_top_lanes2_lp.bumps.toml
+step spares_signoff signoff run signoff/tce_top_lanes2_lp_spares.toml ${signoff_options[@]+"${signoff_options[@]}"} \
+  -j "$signoff_threads" --out "$spares_out"
+step spares_power python3 scripts/power_breakdown.py "$spares_out"
+step spares_models make --no-print-directory model-correct LEVEL=tce_top_lanes2_lp_spares NUM_THREADS="$threads"
+step spares_flat_timing make --no-print-directory flat-timing FLAT_LEVEL=tce_top_lanes2_lp_spares FLAT_TILE_SIGNOFF="$lp_tile_out" \
+  FLAT_TOP_SIGNOFF="$spares_out" FLAT_DIR=build/flat_lanes2_lp_spares NUM_THREADS="$threads"
+step spares_pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top_lanes2_lp_spares ALIGN_STAGE=final
+step spares_scan_shift make --no-print-directory scan-shift LEVEL=tce_top_lanes2_lp_spares
+
+# Check the change's function on its patched copy, then its layout against
+# the base's, and sign it off
+step eco2_bench make --no-print-directory bench-top LEVEL=tce_top_lanes2_lp_eco2 BENCH_JOBS="$threads"
+step eco2_config_check make --no-print-directory eco2-config-check LEVEL=tce_top_lanes2_lp_eco2 ECO2_JOBS="$threads"
+step eco2_unit env LANES=2 sh -c 'cd build/tce_top_lanes2_lp_eco2/src && tests/unit/run_top_test.sh tce_stream_writer'
+step eco2_placed_checks make --no-print-directory check LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
+step eco2_routed_checks make --no-print-directory check-routed LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
+step eco2_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2_lp_eco2 VIEW_SOURCE=final NUM_THREADS="$threads"
+step eco2_lef_pins python3 scripts/lef_pins.py build/tce_top_lanes2_lp_spares/handoff/tce_top.lef \
+  build/tce_top_lanes2_lp_eco2/handoff/tce_top.lef
+step eco2_bumps cmp build/tce_top_lanes2_lp_eco2/reports/bumps.toml signoff/tce_top_lanes2_lp.bumps.toml
+step eco2_masks make --no-print-directory eco2-masks
+step eco2_signoff signoff run signoff/tce_top_lanes2_lp_eco2.toml ${signoff_options[@]+"${signoff_options[@]}"} \
+  -j "$signoff_threads" --out "$eco2_out"
+step eco2_models make --no-print-directory model-correct LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
+step eco2_flat_timing make --no-print-directory flat-timing FLAT_LEVEL=tce_top_lanes2_lp_eco2 FLAT_TILE_SIGNOFF="$lp_tile_out" \
+  FLAT_TOP_SIGNOFF="$eco2_out" FLAT_DIR=build/flat_lanes2_lp_eco2 NUM_THREADS="$threads"
+step eco2_pin_alignment make --no-print-directory pin-alignment LEVEL=tce_top_lanes2_lp_eco2 ALIGN_STAGE=final
+step eco2_scan_shift make --no-print-directory scan-shift LEVEL=tce_top_lanes2_lp_eco2
+step eco2_reset_xcheck make --no-print-directory reset-xcheck LEVEL=tce_top_lanes2_lp_eco2
 }
 
 # Run the four chains side by side, each with its steps' output in a file
@@ -243,11 +289,15 @@ if [ "$release" -eq 1 ]; then
     tce_tile_lanes2=build/tce_tile_lanes2/handoff:tce_tile tce_top_lanes2=build/tce_top_lanes2/handoff:tce_top \
     tce_tile_lanes2_1100=build/tce_tile_lanes2_1100/handoff:tce_tile tce_top_lanes2_1100=build/tce_top_lanes2_1100/handoff:tce_top \
     tce_tile_lanes2_lp=build/tce_tile_lanes2_lp/handoff:tce_tile tce_top_lanes2_lp=build/tce_top_lanes2_lp/handoff:tce_top \
+    tce_top_lanes2_lp_spares=build/tce_top_lanes2_lp_spares/handoff:tce_top \
+    tce_top_lanes2_lp_eco2=build/tce_top_lanes2_lp_eco2/handoff:tce_top \
     tce_top_models=build/tce_top/handoff_corrected:tce_top:models \
     tce_top_eco1_models=build/tce_top_eco1/handoff_corrected:tce_top:models \
     tce_top_lanes2_models=build/tce_top_lanes2/handoff_corrected:tce_top:models \
     tce_top_lanes2_1100_models=build/tce_top_lanes2_1100/handoff_corrected:tce_top:models \
-    tce_top_lanes2_lp_models=build/tce_top_lanes2_lp/handoff_corrected:tce_top:models
+    tce_top_lanes2_lp_models=build/tce_top_lanes2_lp/handoff_corrected:tce_top:models \
+    tce_top_lanes2_lp_spares_models=build/tce_top_lanes2_lp_spares/handoff_corrected:tce_top:models \
+    tce_top_lanes2_lp_eco2_models=build/tce_top_lanes2_lp_eco2/handoff_corrected:tce_top:models
   if [ -f build/release/manifest.txt ]; then
     cat build/release/manifest.txt
   fi
@@ -257,9 +307,10 @@ fi
 # Only a pass of every level is signed off; an open verdict still fails here.
 verdicts=$(grep -h "^SIGNOFF" "$log_dir/tile_signoff.log" "$log_dir/top_signoff.log" "$log_dir/eco_signoff.log" \
   "$log_dir/lanes2_tile_signoff.log" "$log_dir/lanes2_top_signoff.log" "$log_dir/grade_tile_signoff.log" \
-  "$log_dir/grade_top_signoff.log" "$log_dir/lp_tile_signoff.log" "$log_dir/lp_top_signoff.log")
+  "$log_dir/grade_top_signoff.log" "$log_dir/lp_tile_signoff.log" "$log_dir/lp_top_signoff.log" \
+  "$log_dir/spares_signoff.log" "$log_dir/eco2_signoff.log")
 echo "$verdicts"
-if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 9 ]; then
+if [ "$(grep -c "^SIGNOFF PASS" <<< "$verdicts")" -ne 11 ]; then
   echo "FAIL not every level signs off"
   failed=$((failed + 1))
 fi
