@@ -13,7 +13,10 @@ endif
 ifeq ($(LEVEL),$(ECO2_LEVEL))
 
 # Synthesize the patched copy, which sign-off compares with the changed layout
+# The ECO stage reads only the base's database, so the netlist is ordered
+# ahead of it and does not date it.
 $(BUILD_DIR)/keys/synth.key: | eco2-source
+$(BUILD_DIR)/keys/eco.key: | $(output_synth)
 
 # Start from the routed base, fill included, which its own make builds
 # The base's make runs without this level's settings.
