@@ -104,7 +104,8 @@ layers = ["M8", "M9", "V7", "V8"]
 reason = "the version field is made on spare cells of the base in metal only"
 
 # Size of the change: nothing but wiring, on the nets whose pins change and
-# those that the router moves aside for them
+# those that the router moves aside for them. The stage routes 33 nets again,
+# and the bound leaves room for the router's neighbours two times over.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -123,4 +124,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 100

@@ -52,3 +52,14 @@ eco2-masks:
 spare-map: $(output_final)
 	@$(call layout_cmd,spare_map)
 	@grep "^spare map" $(BUILD_DIR)/logs/spare_map.log
+
+# Pictures of the changed region, the stream writer's end, before and after the change
+ECO2_PICTURE_AREA := 0 60 45 115
+.PHONY: eco2-pictures
+eco2-pictures:
+	@for side in before:$(ECO2_START_DIR)/final.def after:build/$(ECO2_LEVEL)/final.def; do \
+	  QT_QPA_PLATFORM=offscreen IMAGE_DEF=$${side#*:} IMAGE_FILE=runs/$(ECO2_LEVEL)_region_$${side%%:*}.png \
+	    IMAGE_HIDE_SUPPLY=1 IMAGE_RESOLUTION=0.1 IMAGE_AREA="$(ECO2_PICTURE_AREA)" \
+	    openroad -exit -no_splash flow/image.tcl > build/$(ECO2_LEVEL)/logs/picture_$${side%%:*}.log 2>&1 || exit 1; \
+	  echo "wrote runs/$(ECO2_LEVEL)_region_$${side%%:*}.png"; \
+	done
