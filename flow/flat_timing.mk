@@ -8,9 +8,9 @@ FLAT_DIR ?= build/flat
 # The level is the one that the top's sign-off report names, and the tile's
 # folder the one that the level's sign-off configuration reads for tce_tile.
 flat_name_cmd = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["name"])' $(1)/report.json
-flat_period_cmd = python3 -c 'import json, sys; \
-  print("%.3f" % (1000 * next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk")))' \
-  designs/$(1).json
+flat_period_cmd = python3 -c 'import json, sys, tomllib; design = tomllib.load(open(sys.argv[1], "rb"))["design"]; \
+  print("%.3f" % (1000 * next(c["period_ns"] for c in json.load(open(design))["clocks"] if c["port"] == "clk")))' \
+  signoff/$(1).toml
 flat_tile_cmd = python3 -c 'import os, sys, tomllib; \
   print(next(os.path.dirname(m["report"]) for m in tomllib.load(open(sys.argv[1], "rb"))["macro"] if m["name"] == "tce_tile"))' \
   signoff/$(1).toml
@@ -35,7 +35,7 @@ flat-timing:
 	if [ -z "$$level" ] || [ ! -f signoff/$$level.toml ]; then \
 	  echo "flat-timing FAIL: no sign-off configuration signoff/$$level.toml; give FLAT_LEVEL"; exit 1; \
 	fi; \
-	if [ -z "$$period" ]; then echo "flat-timing FAIL: no clk period in designs/$$level.json"; exit 1; fi; \
+	if [ -z "$$period" ]; then echo "flat-timing FAIL: no clk period in the design of signoff/$$level.toml"; exit 1; fi; \
 	if [ "$$top_name" != "$$level" ]; then \
 	  echo "flat-timing FAIL: $$top_out holds the sign-off of $$top_name, not of $$level"; exit 1; \
 	fi; \
