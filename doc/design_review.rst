@@ -9,8 +9,10 @@ in the first placement of the top. DR-11 to DR-14 were found when the engine was
 ``LANES`` = 1, and DR-15 in a review of commit ``da2bf24``. DR-16 to DR-20 were found in
 the plan of the output drain change of release 1.1, DR-21 in the plan of the two-lane
 derivative of release 1.2, DR-22 to DR-31 in the plan of the 1.1 GHz speed grade of
-release 1.3 and its finding on the hand-off timing models, and DR-32 to DR-36 in the plan
-of the power recovery of release 1.4.
+release 1.3 and its finding on the hand-off timing models, DR-32 to DR-36 in the plan
+of the power recovery of release 1.4, and DR-37 to DR-40 in the plan of the spare cells and
+the metal-only change of release 1.5. SR-5 to SR-8 were found in that change's trials on
+the base's routed database.
 Each fault up to SR-4 is fixed in *SUTTON-TCE plan* and
 *SUTTON-TCE interface*, DR-11 to DR-15 in the outlines, the plan, the lane header,
 testbenches and scripts, DR-16 to DR-20 in the ECO level's patches, scripts and sign-off
@@ -405,3 +407,78 @@ covers it.
        layout stages at the eight threads that the released layouts were made with and
        sign-off at its own thread count.
      - the release 1.4 record, with the split and the time
+   * - DR-37
+     - The interface gave bits 127:120 of a configuration packet as reserved and ignored,
+       and the locked configuration case fills them at random: 6 of its 41 packets have
+       non-zero bits 127:120. Beat 149 is the only packet accepted during a 13-block BC7
+       strip. Under the version rule it is dropped, and every later strip is framed
+       wrongly. The plan's "version 0 applies as now" hid an interface change.
+     - serious
+     - The change is stated as a change of the interface in *SUTTON-TCE interface*,
+       section *Version field of release 1.5's change*, and in the integration notes, with
+       bits 127:120 written 0 in every packet that must apply. The ECO level's bench and
+       case files are ECO patches on copies (see SR-5). The locked case and bench stay as
+       they are for every other level.
+     - the ECO level's configuration run, passing on its RTL in CI, in the release run and
+       in sign-off's bench and gate-level runs, and seen to fail on the base's RTL by
+       ``make eco2-config-check``
+   * - DR-38
+     - Sign-off takes at most twelve bench runs, and the power recovery's engine bench
+       already lists twelve, so a thirteenth run for the version rule fails ``design``.
+     - serious
+     - The version cases go into the ECO level's configuration run.
+     - sign-off's design and bench checks of ``tce_top_lanes2_lp_eco2`` in CI
+   * - DR-39
+     - The new term lands on the class of ``s_axis_*`` into the accept logic, which sets the
+       recovery top's worst slack, where a metal-only change cannot size a cell, and the
+       plan measured its slack only after the base was frozen.
+     - serious
+     - The port groups hold NOR4, NAND4, AND4 and OR4 gates and drive-2 cells, and the ECO
+       stage ran as a trial on the base's routed database before the base was signed off.
+       Its slack at SS is written down, and each short result changed the spare plan and
+       rebuilt the base (SR-6 and SR-7).
+     - the trials in run record *Spare cells and the metal-only change* and the ECO level's
+       sign-off at SS
+   * - DR-40
+     - The base's ``levels`` check needs the power recovery tile's sign-off, and a fifth
+       top sign-off beside release 1.4's four (about 11 GB each) does not fit the machine.
+     - minor
+     - The base and the ECO run in the power recovery's chain after its top, one after the
+       other, so that chain becomes the longest.
+     - the release 1.5 record, with the split, the time and the peak memory
+   * - SR-5
+     - DR-37's fix kept the locked case's content for the ECO level. The six packets of
+       non-zero version are exactly those meant to set a strip's configuration, so under
+       the rule only 15 of the 28 strips framed as intended, the run ended inside a strip
+       whose blocks were never checked, and no packet of another version stood between
+       strips or last before a first beat.
+     - serious
+     - The ECO level's generator writes version 0 in every packet meant to apply and adds
+       48 packets of other versions: 21 in the middle of a strip, 14 alone between strips,
+       13 last before a strip after one of version 0, and 3 that wait while
+       ``s_axis_tready`` is low. The patched bench counts each position and fails if one
+       is missing.
+     - the ECO level's configuration run, each position's check seen to fail on a case
+       without it
+   * - SR-6
+     - Taken after their input buffers, some version bits pass the hold delay cells that
+       their other loads need, and the new path missed setup. Taken at the ports, the path
+       breaks sign-off's rule that every port meets a buffer before any logic.
+     - serious
+     - Each port group holds eight ``BUFx2``, and the change reads each version bit at its
+       port through a spare buffer of its own.
+     - sign-off's electrical check of the ECO level and the trials' slack
+   * - SR-7
+     - Without delay, the load enable from the version bits missed hold at FF by 12 ps, and
+       a change that only rewires cannot add hold buffers.
+     - serious
+     - Bin groups hold an ``HB1xp67`` and port groups two each of ``HB1xp67`` and
+       ``HB2xp67``, which the change puts on the zero test.
+     - the ECO level's sign-off at FF
+   * - SR-8
+     - One tie cell for a port group's 90 spare inputs was buffered by the timing repair,
+       so spares hung on buffers that a change then leaves dangling.
+     - minor
+     - A tie cell drives at most eight inputs, all of one cell's inputs on one tie.
+       ``make spare-map`` fails on a free spare whose input is not on a tie of its group.
+     - ``make spare-map`` on the base in the release run

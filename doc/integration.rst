@@ -351,6 +351,408 @@ the corrected models of ``build/tce_top_lanes2_lp/handoff_corrected``, in which 
 arc is moved. The figures are those of runs lp tile-3 and lp top-1 (run record *Power
 recovery of the two-lane derivative*).
 
+Spare cells and the metal-only change of release 1.5
+----------------------------------------------------
+
+Release 1.5 adds two levels on the power recovery's tile, with the recovery top's outline,
+pins, bump feed points and timing budgets. ``tce_top_lanes2_lp_spares`` is the recovery's
+engine built again with spare cells in the top's own logic, and its function and
+interface are the recovery's. ``tce_top_lanes2_lp_eco2`` is that layout after a change made
+in metal only, whose hand-off folder is ``build/tce_top_lanes2_lp_eco2/handoff``. Both keep
+the cell name ``tce_top`` and the tile ``tce_tile_lanes2_lp``, whose GDS is release 1.4's.
+
+The change is one of the interface. On ``tce_top_lanes2_lp_eco2``, bits 127:120 of a
+configuration packet are its version, and a packet of any version but 0 is accepted and
+changes nothing (*SUTTON-TCE interface*, section *Version field of release 1.5's change*).
+You must write bits 127:120 as 0 in every packet that must apply. A driver that leaves
+junk in those bits, which every earlier level ignores, loses those packets' configuration
+on this level, and its strips are then framed with the configuration in force.
+
+The base and the change share every base layer: wells, implants, active, gate, the local
+interconnect and contacts below M1, fill included, so a change of the metal masks alone
+makes the ECO level from the base's wafers. ``make eco2-masks`` compares the two GDS files
+layer by layer and lists the masks that differ.
+
+.. list-table:: Release 1.5's levels at sign-off (runs spares-5 and eco2-1)
+   :header-rows: 1
+
+   * - Figure
+     - ``tce_top_lanes2_lp``
+     - ``tce_top_lanes2_lp_spares``
+     - ``tce_top_lanes2_lp_eco2``
+   * - Setup slack at SS, ``func``
+     - +100.2 ps
+     - +107.2 ps
+     - +107.2 ps
+   * - Hold slack at FF
+     - +5.9 ps
+     - +6.4 ps
+     - +6.4 ps
+   * - Power at TT, engine workload
+     - 114.8 mW
+     - 114.8 mW
+     - 114.8 mW
+   * - Static IR drop
+     - 1.36%
+     - 1.25%
+     - 1.25%
+   * - Cells placed in the top, tiles and SRAMs among them
+     - 14,000
+     - 15,484
+     - 15,484
+
+The spare cells make 3.2% of the top's own cells. The top's own cells draw 6.21 mW on the
+base and 6.22 mW on the recovery. The spare gates do not switch, and the 50 spare flops
+hold a tied value on the clock tree. The change leaves every cell of the base in place, and sign-off's [frozen]
+check counts 0 cells added, removed, resized or moved and 34 nets rerouted. The timing
+models and the corrected models of both levels follow the convention of section *Hand-off
+views*. Their ``rst_n`` setup arc gives 230.3 to 388.7 ps more slack than sign-off, as at
+the other tops, and ``build/LEVEL/handoff_corrected`` moves only that arc.
+
+The tile holds no spare cells, because its GDS is shared by the eight instances. A change
+inside the tile needs a new tile base.
+
+Spare cell map
+~~~~~~~~~~~~~~
+
+The groups below are those of the routed base, from ``make spare-map
+LEVEL=tce_top_lanes2_lp_spares``, which also lists, for each group, the spares in use. The
+cells of each kind of group are given in *SUTTON-TCE plan*, section *Release 1.5: spare
+cells and a metal-only change*. Every bin group and port group also holds two spare
+``SDFHx1`` flops, clocked from the top's tree and stitched into its scan chains with D on
+a tie. Each spare gate's inputs sit on a ``TIELOx1`` of its group, named
+``GROUP_tieN``, whose net is ``GROUP_tie_lowN``.
+
+.. list-table:: Spare groups of ``tce_top_lanes2_lp_spares`` (run spares-5), boxes in um
+   :header-rows: 1
+
+   * - Group
+     - Kind
+     - x
+     - y
+     - Free gates
+   * - ``spare_bin0``
+     - bin
+     - 25.9 to 34.1
+     - 32.4 to 33.5
+     - 11
+   * - ``spare_bin1``
+     - bin
+     - 24.5 to 32.4
+     - 56.2 to 57.2
+     - 11
+   * - ``spare_bin2``
+     - bin
+     - 22.2 to 30.0
+     - 97.7 to 98.5
+     - 11
+   * - ``spare_bin3``
+     - bin
+     - 24.4 to 32.6
+     - 128.2 to 129.3
+     - 11
+   * - ``spare_bin4``
+     - bin
+     - 21.0 to 28.8
+     - 165.2 to 166.1
+     - 11
+   * - ``spare_bin5``
+     - bin
+     - 29.0 to 36.7
+     - 13.8 to 14.3
+     - 11
+   * - ``spare_bin6``
+     - bin
+     - 42.4 to 50.2
+     - 91.8 to 92.6
+     - 11
+   * - ``spare_bin7``
+     - bin
+     - 86.3 to 97.4
+     - 3.8 to 6.5
+     - 11
+   * - ``spare_bin8``
+     - bin
+     - 150.6 to 161.7
+     - 3.2 to 6.5
+     - 11
+   * - ``spare_bin9``
+     - bin
+     - 216.3 to 227.4
+     - 2.2 to 5.9
+     - 11
+   * - ``spare_bin10``
+     - bin
+     - 283.0 to 294.3
+     - 3.2 to 6.2
+     - 11
+   * - ``spare_bin11``
+     - bin
+     - 346.4 to 357.2
+     - 3.0 to 5.7
+     - 11
+   * - ``spare_bin12``
+     - bin
+     - 412.6 to 424.3
+     - 3.8 to 6.2
+     - 11
+   * - ``spare_bin13``
+     - bin
+     - 479.6 to 490.5
+     - 3.0 to 5.9
+     - 11
+   * - ``spare_bin14``
+     - bin
+     - 543.5 to 554.3
+     - 3.2 to 6.2
+     - 11
+   * - ``spare_bin15``
+     - bin
+     - 587.7 to 595.7
+     - 32.9 to 33.8
+     - 11
+   * - ``spare_bin16``
+     - bin
+     - 589.2 to 596.9
+     - 58.3 to 59.1
+     - 11
+   * - ``spare_bin17``
+     - bin
+     - 589.6 to 597.5
+     - 97.5 to 98.0
+     - 11
+   * - ``spare_bin18``
+     - bin
+     - 593.2 to 601.1
+     - 124.2 to 124.7
+     - 11
+   * - ``spare_bin19``
+     - bin
+     - 595.8 to 603.5
+     - 35.1 to 35.9
+     - 11
+   * - ``spare_bin20``
+     - bin
+     - 595.6 to 603.5
+     - 59.1 to 59.9
+     - 11
+   * - ``spare_bin21``
+     - bin
+     - 603.3 to 611.7
+     - 92.3 to 93.2
+     - 11
+   * - ``spare_bin22``
+     - bin
+     - 595.8 to 603.5
+     - 125.8 to 126.6
+     - 11
+   * - ``spare_small23``
+     - small
+     - 585.4 to 587.0
+     - 5.7 to 6.2
+     - 3
+   * - ``spare_small24``
+     - small
+     - 6.2 to 7.9
+     - 86.7 to 87.5
+     - 3
+   * - ``spare_small25``
+     - small
+     - 255.1 to 257.0
+     - 6.5 to 7.3
+     - 3
+   * - ``spare_small26``
+     - small
+     - 319.3 to 321.8
+     - 4.6 to 5.7
+     - 3
+   * - ``spare_small27``
+     - small
+     - 143.7 to 146.8
+     - 5.1 to 6.2
+     - 3
+   * - ``spare_small28``
+     - small
+     - 115.3 to 118.3
+     - 5.7 to 6.2
+     - 3
+   * - ``spare_small29``
+     - small
+     - 337.9 to 340.2
+     - 5.4 to 5.9
+     - 3
+   * - ``spare_small30``
+     - small
+     - 372.1 to 376.2
+     - 5.1 to 5.9
+     - 3
+   * - ``spare_small31``
+     - small
+     - 438.7 to 441.6
+     - 5.7 to 6.2
+     - 3
+   * - ``spare_small32``
+     - small
+     - 585.5 to 586.9
+     - 58.0 to 58.3
+     - 3
+   * - ``spare_small33``
+     - small
+     - 199.9 to 202.8
+     - 5.7 to 6.2
+     - 3
+   * - ``spare_small34``
+     - small
+     - 371.6 to 375.2
+     - 5.1 to 6.2
+     - 3
+   * - ``spare_small35``
+     - small
+     - 494.3 to 497.6
+     - 5.1 to 6.2
+     - 3
+   * - ``spare_small36``
+     - small
+     - 449.3 to 451.6
+     - 6.5 to 8.4
+     - 3
+   * - ``spare_small37``
+     - small
+     - 213.8 to 216.6
+     - 5.1 to 6.2
+     - 3
+   * - ``spare_small38``
+     - small
+     - 587.6 to 589.1
+     - 167.4 to 167.7
+     - 3
+   * - ``spare_small39``
+     - small
+     - 97.4 to 99.6
+     - 4.3 to 4.9
+     - 3
+   * - ``spare_small40``
+     - small
+     - 345.3 to 348.8
+     - 5.1 to 6.2
+     - 3
+   * - ``spare_small41``
+     - small
+     - 451.6 to 453.1
+     - 5.9 to 7.3
+     - 3
+   * - ``spare_small42``
+     - small
+     - 502.9 to 505.8
+     - 5.7 to 6.2
+     - 3
+   * - ``spare_small43``
+     - small
+     - 35.4 to 36.7
+     - 144.7 to 145.3
+     - 3
+   * - ``spare_small44``
+     - small
+     - 35.2 to 36.7
+     - 119.6 to 120.2
+     - 3
+   * - ``spare_small45``
+     - small
+     - 35.4 to 36.7
+     - 55.6 to 56.2
+     - 3
+   * - ``spare_small46``
+     - small
+     - 35.3 to 36.7
+     - 122.0 to 122.3
+     - 3
+   * - ``spare_small47``
+     - small
+     - 35.4 to 36.7
+     - 149.6 to 150.1
+     - 3
+   * - ``spare_small48``
+     - small
+     - 161.3 to 163.6
+     - 4.6 to 5.9
+     - 3
+   * - ``spare_small49``
+     - small
+     - 472.8 to 476.1
+     - 5.4 to 6.2
+     - 3
+   * - ``spare_small50``
+     - small
+     - 585.5 to 586.8
+     - 82.1 to 83.2
+     - 3
+   * - ``spare_small51``
+     - small
+     - 253.6 to 255.0
+     - 6.5 to 7.0
+     - 3
+   * - ``spare_small52``
+     - small
+     - 79.9 to 82.8
+     - 5.7 to 6.2
+     - 3
+   * - ``spare_port53``
+     - port
+     - 9.1 to 30.2
+     - 88.6 to 89.6
+     - 39
+   * - ``spare_port54``
+     - port
+     - 601.2 to 620.0
+     - 86.7 to 87.8
+     - 39
+
+Making a change in metal only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change follows release 1.5's:
+
+#. Write the change as patches to the sources under ``eco/``, with the model's and the
+   benches' patches, and let ``make`` apply them to a copy. Synthesize the copy, since
+   sign-off proves the changed layout against that netlist.
+#. Write the change file that the ECO stage sources (``flow/eco2_changes.tcl`` is the
+   example). It finds the cells and nets of the change by structure in the routed base,
+   maps each new gate onto the nearest free spare with ``map_gate``, moves pins with
+   ``rewire``, and routes with ``route_round``, as often as it needs to time and add
+   spare delay cells.
+#. Run the level's ``eco`` and ``final`` stages on a copy of the base's routed database
+   with its fill. The stage ties the inputs of every gate that the change leaves without a
+   load, fails if any cell was added, removed, moved, turned or resized, and routes only
+   the nets whose pins changed.
+#. Compare the masks with ``make eco2-masks`` or its like, and sign the level off with a
+   [frozen] table on the base's routed DEF that keeps ports, pins, pin order, outline,
+   base layers and the clock tree, and freezes the supply mesh above the signal layers.
+
+The ECO's masks
+~~~~~~~~~~~~~~~
+
+``make eco2-masks`` on the layouts of runs spares-5 and eco2-1 reads the base layers of both
+GDS files as equal, and these metal masks as changed:
+
+.. list-table:: Masks changed by the version field
+   :header-rows: 1
+
+   * - Masks
+     - Shapes in the top cell
+     - Via instances in the top cell
+   * - M1
+     - none
+     - 121
+   * - M2 to M7
+     - 228, 204, 131, 149, 59 and 21
+     - 318, 312, 207, 156, 104 and 40
+   * - V1 to V6
+     - none
+     - 121, 197, 115, 92, 64 and 40
+
+M8, M9 and their vias, which carry only the supply mesh, do not change. The tile's cell is
+equal in both files.
+
 Hand-off views
 --------------
 

@@ -155,6 +155,26 @@ packet therefore takes effect at a strip boundary:
 The strip that is still being encoded keeps its own configuration, however many packets
 follow it. The engine stores the configuration of every strip that it holds.
 
+Version field of release 1.5's change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine of level ``tce_top_lanes2_lp_eco2`` reads bits 127:120 of a configuration
+packet as its version. This changes the interface: you must write bits 127:120 as 0 in
+every packet that must apply, because a packet whose version is not 0 no longer sets the
+configuration. Every other level ignores these bits as reserved.
+
+* A packet of version 0 applies as given above.
+* A packet of any other version is accepted like any other beat, and waits like any other
+  beat while ``s_axis_tready`` is low. It changes nothing: the configuration in force, and
+  the one that the next strip takes, are those that would hold had the packet not been
+  sent.
+* When two or more packets are accepted before the first beat of the next strip, the last
+  one of version 0 applies.
+
+Ports, cycle counts, throughput, latency, drain, block order and labels are those of
+``tce_top_lanes2_lp``. Software that leaves junk in the reserved bits loses the
+configuration of those packets on this level.
+
 Output stream
 -------------
 

@@ -487,6 +487,12 @@ was reopened for these changes:
      - the first recovered tile at 7.095 mW against the goal of 7.07 mW, in which the
        solver's operand and difference registers were the largest group left on the fit's
        gate
+   * - release 1.5, the version field
+     - the stream writer's pending configuration loads only from a packet whose bits
+       127:120 are 0 (``eco/eco2/01_version_field.patch``), made in metal on the spare
+       cells' base
+     - the change of the configuration packet that release 1.5 asks for, on the level
+       ``tce_top_lanes2_lp_eco2`` only
 
 The new lane count called for no RTL timing fix. The trial synthesis estimated -208 ps of
 worst slack, but the placed tile met setup at SS by +12.5 ps with scan flops, clock gates,
@@ -910,3 +916,119 @@ routing, the ECO stage downsizes logic cells one step where their output has twi
 of 60 ps of setup slack and the slack through them stays over the floor, keeps each cell's
 threshold voltage, and mends slew and hold again to the level's margins. The SLVT cap of the
 speed grade holds at every stage.
+
+Release 1.5: spare cells and a metal-only change
+------------------------------------------------
+
+Release 1.5 makes the power recovery's engine ready for changes after tape-out, and makes
+the first one. The base level ``tce_top_lanes2_lp_spares`` is the power recovery's top
+built again, from the same sources and constraints, with spare cells in its own logic. It
+takes the released ``tce_tile_lanes2_lp`` as it is, layout and GDS included, and keeps the
+recovery top's outline, pins, bump feed points and limits. The ECO level
+``tce_top_lanes2_lp_eco2`` makes a change of the configuration packet on the base's routed
+database in metal only: no cell is added, removed, moved, turned or resized, fill included,
+so every base layer (wells, implants, active, gate, and the local interconnect and contacts
+below M1) stays as it is. Releases 1.0 to 1.4 do not change, and ``make`` rebuilds their
+nine levels byte-equal. The tile gets no spare cells, because its GDS is shared by all eight
+instances and must stay release 1.4's, so a change inside the tile still needs a new tile
+base.
+
+The change
+~~~~~~~~~~
+
+Configuration packets gain a version field in bits 127:120, as section *Version field of
+release 1.5's change* of *SUTTON-TCE interface* gives. A packet of version 0 applies as
+before, and a packet of any other version is accepted and changes nothing. This changes the
+interface, not only the logic, because those bits were reserved and ignored: software that
+leaves junk in them loses those packets' configuration. In the RTL it is one term,
+``s_axis_tdata[127:120] == 0``, in the load enable of the stream writer's pending
+configuration (``pending_format``, ``pending_width``, ``pending_tag``, 16 registers). Its
+paths start at the west input ports, with their 450 ps input budget, and join the class of
+``s_axis_*`` into the accept logic, which sets the recovery top's worst setup slack.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are placed after global placement, from where the top's own cells stand. The
+core is cut into bins of 40 um. A group is placed on each bin that holds 8 or more own
+cells, at the own cell nearest the bin's centroid, and smaller groups are added, each on
+the own cell that brings the most others within reach, until every own cell lies within
+30 um of a group, measured along x and y as the router wires. A net to a group and back is
+then at most about 60 um long, about 1.9 kohm and 10 fF at the platform's wire figures,
+which a spare of drive 2 passes in a few tens of picoseconds at SS. Two port groups sit
+beside the stream writer's and the stream reader's port cells, where late interface changes
+land and the paths start at the port budgets.
+
+.. list-table:: Spare cell mixes, all LVT
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - Bin
+     - ``INVx2``, ``BUFx4``, ``NAND2x2``, ``NOR2x2``, ``AND2x2``, ``OR2x2``, ``AOI21x1``,
+       ``OAI21x1``, ``XOR2x2``, ``AO22x1`` (the kit's mux), ``HB1xp67`` and 2 ``SDFHx1``
+   * - Small
+     - ``INVx2``, ``NAND2x2``, ``NOR2x2``
+   * - Port
+     - 2 each of ``NOR4xp75``, ``NAND4xp75``, ``AND4x2``, ``OR4x2``, ``NOR2x2``,
+       ``NAND2x2``, ``AND2x4``, ``OR2x4``, ``AO21x2``, ``INVx3``, ``BUFx4``, ``HB1xp67``,
+       ``HB2xp67`` and ``SDFHx1``, one each of ``AND3x2``, ``OR3x2``, ``OA21x2``,
+       ``XOR2x2`` and ``AO22x2``, and 8 ``BUFx2``
+
+A zero test of a byte is two levels deep on the port groups' wide gates. Every port must
+meet a buffer before any logic, so a change that reads a port again takes a spare ``BUFx2``
+of its own. The delay cells are there because a change that only rewires cannot add hold
+buffers. Each spare's inputs go to a ``TIELOx1`` beside it, which drives at most eight
+inputs, since the timing repair buffers a longer tie net. The outputs are open. The spare
+gates and ties are marked dont-touch, so no repair sizes or removes them. The spare flops
+are left free for the tree builder, which refuses a dont-touch sink: they are sinks of the
+top's clock tree and are stitched into its scan chains, with D on a tie, so a change that
+needs a register changes neither the tree nor the chains. The base is signed off with the
+power recovery top's limits and its own checks are the recovery top's. ``make spare-map``
+lists every group on the routed level with its cells, the spares free and in use, and how
+far the own cells lie from a group, and fails if a spare is gone or half-connected.
+
+The ECO
+~~~~~~~
+
+``eco/eco2`` holds the change as patches to the power recovery's sources, which ``make
+eco2-source`` applies to a copy in ``build/tce_top_lanes2_lp_eco2/src``: the RTL term, the
+stream writer's unit test, the reference model and case generator, and the engine bench.
+The copy is synthesized, and sign-off compares the changed layout with that netlist. The
+ECO stage loads the base's routed database with its fill, finds the 16 registers' load
+muxes and their load and hold enables by structure, maps the new cone onto the nearest free
+spares of the writer's port group, rewires the muxes, ties the inputs of any gate that the
+change leaves without a load instead of removing it, checks that no cell was added,
+removed, moved, turned or resized, and routes only the nets whose pins changed. Timing is
+met with spares alone. The stage lists each spare used with its place and its slack, each
+pin moved and each net rerouted, and ``make eco2-masks`` compares the GDS of the base and
+of the ECO layer by layer and fails on a difference in any base layer.
+
+The stage ran first as a trial on the base's routed database before the base was signed
+off, and four findings changed the spare plan and rebuilt the base: a hold miss at FF on
+the load enable (delay cells added), a setup miss behind the ports' own hold delay cells
+(the version bits taken from the ports), sign-off's rule that every port meets a buffer
+before any logic (eight ``BUFx2`` in each port group) and the timing repair buffering long
+tie nets (a tie for each eight inputs). The run record *Spare cells and the metal-only
+change* gives each trial's slack.
+
+The ECO level is signed off with the base's limits and a [frozen] table: it starts at the
+base's routed DEF, and keeps ports, pins, pin order, outline, base layers and the clock
+tree, with the supply mesh above the signal layers (M8, M9, V7 and V8) frozen. Its own
+goals are no cell added, removed, resized or moved, and at most 100 nets rerouted.
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+The engine bench already has the twelve runs that sign-off takes, so the version cases go
+into the ECO level's configuration run. Its patched bench tracks strips past packets of
+other versions, and reads the ECO level's own case files, which the patched generator
+writes from the patched model. Every packet meant to apply carries version 0, and packets
+of other versions stand in the middle of strips, alone between strips, last before a
+strip's first beat after one of version 0, and waiting while ``s_axis_tready`` is low. The
+run checks that each case occurred. ``make eco2-config-check`` runs it on the ECO level's
+RTL, where it must pass, and on the power recovery's, where it must fail. The base keeps
+the locked case unchanged. ``make release`` builds, signs off and hands off all eleven
+levels. The base and the ECO run in the power recovery's chain after its top, one after
+the other, because a fifth top sign-off beside the other chains' would not fit in the
+machine's memory.

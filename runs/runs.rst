@@ -307,3 +307,35 @@ overflow or DRC count.
      - the layouts of tile-4, top-7, eco1, tile2-1, top2-1, grade tile-1, grade top-3,
        lp tile-3 and lp top-1, byte-equal
      - *Release 1.4*
+   * - spares-1 to spares-4
+     - patches 1 to 4 of the power recovery, with the spare plans of run record *Spare
+       cells and the metal-only change*, on lp tile-3
+     - final layout and GDS, the change's trials 1 to 12 on each
+     - +20.8, +14.9, +6.3 and +64.2 final (flow)
+     - 0
+     - -0.1, -0.0, -0.9 and +0.1 (flow) at FF
+     - none
+     - 0
+     - 477 to 524 spares and 55 to 169 ties
+     - *Spare cells and the metal-only change*
+   * - spares-5
+     - as spares-4, one ``INVx2`` fewer a bin group and no ``BUFx4`` in small groups
+     - final layout and GDS, the change's trial 13, whole sign-off with ``--record`` (29
+       checks pass)
+     - +35.7 final (flow), +107.2 (sign-off)
+     - 0
+     - +0.1 (flow), +6.4 (sign-off) at FF
+     - none
+     - 0
+     - 471 spares and 146 ties in 55 groups, 2,339 um2 of the top's own cells; 114.8 mW
+     - *Spare cells and the metal-only change*
+   * - eco2-1
+     - the version field on spares-5, trial 13
+     - ECO and final stages, whole sign-off with ``--record`` (30 checks pass)
+     - +11.8 through the spares (flow), +107.2 (sign-off)
+     - 0
+     - +6.5 through the spares (flow), +6.4 (sign-off) at FF
+     - none
+     - 0
+     - 17 spares used, 0 cells added, removed, resized or moved, 34 nets rerouted; 114.8 mW
+     - *Spare cells and the metal-only change*

@@ -125,3 +125,33 @@ tce_top_lanes2_lp,setup_slack_ns,0.100199
 tce_top_lanes2_lp,synth_cells,10447
 tce_top_lanes2_lp,timed_endpoints,23673
 tce_top_lanes2_lp,wire_length_um,195764
+tce_top_lanes2_lp_eco2,bench_cycles_per_block,32
+tce_top_lanes2_lp_eco2,bench_drain_cycles,530
+tce_top_lanes2_lp_eco2,cell_area_um2,2339.14
+tce_top_lanes2_lp_eco2,core_area_um2,110862
+tce_top_lanes2_lp_eco2,die_area_um2,112309
+tce_top_lanes2_lp_eco2,excepted_endpoints,4
+tce_top_lanes2_lp_eco2,exceptions,3
+tce_top_lanes2_lp_eco2,hold_slack_ns,0.006385
+tce_top_lanes2_lp_eco2,max_delays_ns,1
+tce_top_lanes2_lp_eco2,period_ns,1
+tce_top_lanes2_lp_eco2,power_mw,114.786
+tce_top_lanes2_lp_eco2,setup_slack_ns,0.107177
+tce_top_lanes2_lp_eco2,synth_cells,10252
+tce_top_lanes2_lp_eco2,timed_endpoints,23823
+tce_top_lanes2_lp_eco2,wire_length_um,190990
+tce_top_lanes2_lp_spares,bench_cycles_per_block,32
+tce_top_lanes2_lp_spares,bench_drain_cycles,530
+tce_top_lanes2_lp_spares,cell_area_um2,2339.14
+tce_top_lanes2_lp_spares,core_area_um2,110862
+tce_top_lanes2_lp_spares,die_area_um2,112309
+tce_top_lanes2_lp_spares,excepted_endpoints,4
+tce_top_lanes2_lp_spares,exceptions,3
+tce_top_lanes2_lp_spares,hold_slack_ns,0.006385
+tce_top_lanes2_lp_spares,max_delays_ns,1
+tce_top_lanes2_lp_spares,period_ns,1
+tce_top_lanes2_lp_spares,power_mw,114.784
+tce_top_lanes2_lp_spares,setup_slack_ns,0.10715
+tce_top_lanes2_lp_spares,synth_cells,10447
+tce_top_lanes2_lp_spares,timed_endpoints,23823
+tce_top_lanes2_lp_spares,wire_length_um,190610
