@@ -473,7 +473,9 @@ covers it.
        a change that only rewires cannot add hold buffers.
      - serious
      - Bin groups hold an ``HB1xp67`` and port groups two each of ``HB1xp67`` and
-       ``HB2xp67``, which the change puts on the zero test.
+       ``HB2xp67``. The ECO stage puts them one at a time between the zero test and each
+       new enable, routing and timing after each, until the paths through the enable meet
+       5 ps of hold in the flow.
      - the ECO level's sign-off at FF
    * - SR-8
      - One tie cell for a port group's 90 spare inputs was buffered by the timing repair,

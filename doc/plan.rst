@@ -999,8 +999,10 @@ ECO stage loads the base's routed database with its fill, finds the 16 registers
 muxes and their load and hold enables by structure, maps the new cone onto the nearest free
 spares of the writer's port group, rewires the muxes, ties the inputs of any gate that the
 change leaves without a load instead of removing it, checks that no cell was added,
-removed, moved, turned or resized, and routes only the nets whose pins changed. Timing is
-met with spares alone. The stage lists each spare used with its place and its slack, each
+removed, moved, turned or resized, and routes only the nets whose pins changed. It then
+times the routed change and puts spare delay cells one at a time between the zero test
+and each new enable, routing again after each, until the paths through the enable meet
+5 ps of hold at FF in the flow. Timing is met with spares alone. The stage lists each spare used with its place and its slack, each
 pin moved and each net rerouted, and ``make eco2-masks`` compares the GDS of the base and
 of the ECO layer by layer and fails on a difference in any base layer.
 
