@@ -9,15 +9,6 @@
 proc buffered {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
-proc unbuffered_driver {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![buffered [$driver getInst]]} {
-      return $driver
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
 proc buffer_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -26,6 +17,9 @@ proc buffer_root {net} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+}
+proc unbuffered_driver {net} {
+  return [[buffer_root $net] getFirstOutput]
 }
 set pending {}
 foreach inst [$block getInsts] {
