@@ -233,6 +233,7 @@ step eco2_config_check make --no-print-directory eco2-config-check LEVEL=tce_top
 step eco2_unit env LANES=2 sh -c 'cd build/tce_top_lanes2_lp_eco2/src && tests/unit/run_top_test.sh tce_stream_writer'
 step eco2_placed_checks make --no-print-directory check LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
 step eco2_routed_checks make --no-print-directory check-routed LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
+step eco2_spare_map make --no-print-directory spare-map LEVEL=tce_top_lanes2_lp_eco2 NUM_THREADS="$threads"
 step eco2_handoff make --no-print-directory handoff LEVEL=tce_top_lanes2_lp_eco2 VIEW_SOURCE=final NUM_THREADS="$threads"
 step eco2_lef_pins python3 scripts/lef_pins.py build/tce_top_lanes2_lp_spares/handoff/tce_top.lef \
   build/tce_top_lanes2_lp_eco2/handoff/tce_top.lef
