@@ -251,7 +251,8 @@ layout against it.
 The project's own checks on both layouts passed: placed and routed checks (SLVT 2.9%,
 hold buffers 3.21% of the top's own cell area and 3.62% across the hierarchy), the spare
 map (471 spares and 146 ties in 55 groups, own cells 8.7 um from a group on average and
-24.3 um at most), pin alignment (1,862 nets, 0 failures), the footprint against the
+24.3 um at most, and on the change the 17 spares in use, each on its new net), pin
+alignment (1,862 nets, 0 failures), the footprint against the
 recovery top's hand-off LEF and the change's LEF against the base's (299 pins, 0
 differences), bump feed points, scan shift through every chain (8,008 bits, 0 failures),
 the reset check on the patched RTL (710 cycles, no unknown control output), ``rst_n``
