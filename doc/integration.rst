@@ -1055,10 +1055,11 @@ Reset
 ``rst_n`` is active low and may be asserted asynchronously. The engine synchronizes it in
 two flop stages at the middle of the row and then distributes it through two more register
 stages, so every flop of the engine enters and leaves reset at the same clock edge, four
-edges after ``rst_n`` is sampled. Hold ``rst_n`` low for at least 4 cycles of ``clk``.
+edges after ``rst_n`` is sampled. Hold ``rst_n`` low for at least 5 cycles of ``clk``.
 
-``s_axis_tready`` and ``m_axis_tvalid`` fall at the fifth rising edge that samples
-``rst_n`` low and stay low through reset. After ``rst_n`` rises, the first beat can be
+``s_axis_tready`` and ``m_axis_tvalid`` are low at every rising edge from the fifth, counted
+from the first that samples ``rst_n`` low (the sixth if that sample is lost to
+metastability), and stay low through reset. After ``rst_n`` rises, the first beat can be
 accepted at the sixth rising edge that samples it high (the seventh if the first sample is
 lost to metastability). Release ``rst_n`` with the SoC's reset controller for the ``clk``
 domain. It needs no timing against ``clk``, because it enters the synchronizer only.

@@ -315,10 +315,11 @@ No transfer completes on either stream while the logic behind it is in reset.
    * - Rule
      - Value
    * - Minimum length of ``rst_n`` low
-     - 4 cycles of ``clk`` (four rising edges)
+     - 5 cycles of ``clk`` (five rising edges), so that four samples remain when the first
+       is lost to metastability
    * - ``s_axis_tready`` and ``m_axis_tvalid`` low after ``rst_n`` falls
-     - from the fifth rising edge that samples ``rst_n`` low, or the sixth if the first
-       sample is lost to metastability
+     - low at every rising edge from the fifth, counted from the first that samples
+       ``rst_n`` low (the sixth if that sample is lost to metastability)
    * - First edge at which a beat can be accepted after ``rst_n`` rises
      - the sixth rising edge that samples ``rst_n`` high, or the seventh if the first
        sample is lost to metastability

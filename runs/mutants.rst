@@ -503,17 +503,17 @@ the ``--seed 1`` draw is bit 1 of ``fifo_read`` stuck at 0 in the head select of
      - outside the reader, left as a survivor, see below
 
 The reset survivors rest on the reset rule of *SUTTON-TCE interface*, section *Reset*:
-``rst_n`` stays low for at least four edges, and the synchronizer and the two register
-stages pass that length on to every leaf. Without its reset, ``stage1_valid`` takes
-``read_block`` at the first edge of the reset. ``stored_blocks`` is cleared at that edge, so
-``read_block`` is low from then on and the second edge clears ``stage1_valid`` as the reset
-would have done. In between, ``stage1_valid`` reaches only ``room``, which cannot start a
-read with ``stored_blocks`` at zero, and ``stage2_valid`` is held in reset. The credit hop is
-alike: ``u_credit_hop1`` clears its output at the first edge of the reset, so
-``u_credit_hop0`` passes zeros from the second edge on, and the feeder's ``block_returned``
-and ``strip_returned`` ignore the one stale credit because the feeder is in reset at that
-edge too. Only a reset of a single edge at the leaves would show either mutant, and the
-interface does not allow one.
+``rst_n`` stays low for at least five edges, so at least four samples of it are low, and the
+synchronizer and the two register stages pass those four on to every leaf. Without its
+reset, ``stage1_valid`` takes ``read_block`` at the first edge of the reset.
+``stored_blocks`` is cleared at that edge, so ``read_block`` is low from then on and the
+second edge clears ``stage1_valid`` as the reset would have done. In between,
+``stage1_valid`` reaches only ``room``, which cannot start a read with ``stored_blocks`` at
+zero, and ``stage2_valid`` is held in reset. The credit hop is alike: ``u_credit_hop1``
+clears its output at the first edge of the reset, so ``u_credit_hop0`` passes zeros from the
+second edge on, and the feeder's ``block_returned`` and ``strip_returned`` ignore the one
+stale credit because the feeder is in reset at that edge too. Only a reset of a single edge
+at the leaves would show either mutant, and the interface does not allow one.
 
 The two read mutants raise the chip enable of the first output SRAM in cycles without a read
 of it. The SRAM model drives ``rd_out`` unknown after every edge without a read, and
