@@ -210,8 +210,11 @@ Flow control and capacity
 The engine holds input strips in four 256-word SRAMs, one for each texel row, used as
 rings: a strip of width *W* takes *W* consecutive words of each ring, and each word is
 freed as soon as its block has been read. The engine also holds the configurations of up
-to 32 input strips. ``s_axis_tready`` falls when the ring word that the next beat needs is
-still occupied, or when the next beat starts a strip and 32 strips are already held.
+to 32 input strips. A strip is held at the input from its first beat until the feeder
+starts the read of its last block. ``s_axis_tready`` falls when the ring word that the
+next beat needs is still occupied, or when the next beat starts a strip and 32 strips are
+already held. The engine reads a strip only once all 4 *W* of its beats are accepted, so
+the blocks of a strip that is never completed are not sent.
 
 Encoded blocks wait in a 512-block output buffer. The engine starts to encode a block only
 while fewer than 512 blocks are encoded, being encoded or waiting to be sent, and starts a
@@ -239,6 +242,7 @@ For example, with 1-block strips and ``m_axis_tready`` low, 32 blocks wait at th
 and 32 strips at the input, and ``s_axis_tready`` then falls on the first beat of the 33rd
 input strip. Nothing is lost or reordered in any case.
 
+Apart from the one-cycle dips of a read collision (section *Requests that meet*),
 ``s_axis_tready`` is low exactly when the next texel beat could not be stored, so it falls
 on the first beat that finds its ring word occupied or the strip queue full, and a
 configuration packet that arrives while it is low waits like any other beat.
@@ -293,6 +297,10 @@ block every 32 cycles (500 Mtexel/s), and its latency is 16 + 234 = 250 cycles, 
 assertion checks against 16 + 250 = 266 cycles, inside the 272 that the requirements
 allow. Its 1.1 GHz speed grade has the same cycle counts, so at 0.909 ns a block leaves
 every 29.1 ns (550 Mtexel/s) and its latency of 250 cycles is 227.3 ns.
+
+In an idle engine with ``m_axis_tready`` high, the first block of a strip is transferred
+16 + ``RESULT_CYCLE`` + 7 edges after the edge that accepts the strip's last beat (353 at
+``LANES`` = 1, 257 at ``LANES`` = 2).
 
 Reset
 -----
