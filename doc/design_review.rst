@@ -45,7 +45,7 @@ covers it.
      - serious
      - A two-entry skid buffer in front of the write ports, with ``s_axis_tready`` high
        only while at most one entry will be occupied.
-     - top bench run ``test=valid_held``, and the skid-buffer overflow assertion in the
+     - top bench run ``test=hold_valid``, and the skid-buffer overflow assertion in the
        RTL
    * - DR-3
      - The plan's step table gave 94 + 312 / ``LANES`` cycles, 406 at ``LANES`` = 1 against
@@ -80,14 +80,15 @@ covers it.
        gated flops never see the synchronous reset.
      - serious
      - Every clock-gate enable is forced on while reset is asserted.
-     - four-state reset simulation, and top bench run ``test=reset_mid``
+     - four-state reset simulation, and top bench runs ``test=reset_traffic`` and
+       ``test=reset_timing``
    * - DR-8
      - ``s_axis_tready`` resets in the same edge as the writer, so a beat completes its
        handshake in the first reset cycle and is dropped. ``m_axis_tvalid`` alike.
      - serious
      - Both are cleared one cycle before the logic enters reset and released one cycle
        after it leaves.
-     - top bench runs ``test=reset_mid`` and ``test=reset_min``
+     - top bench runs ``test=reset_traffic`` and ``test=reset_min``
    * - DR-9
      - The top's logic left reset one cycle before the tiles, so the collector wrote a stale
        result of ``u_tile7`` as block 0.
@@ -108,9 +109,9 @@ covers it.
        ``s_axis_tready`` and ``m_axis_tvalid`` low, so the running fabric could sample an
        intermediate level.
      - serious
-     - The handshake flops are cleared from the second synchronizer stage and held low
-       until the distribution stage has released.
-     - top bench run ``test=reset_mid`` (order of the edges), and the crossing check of
+     - The handshake flops are cleared from the branch stage and held low until the
+       distribution stage has released.
+     - top bench run ``test=reset_min`` (order of the edges), and the crossing check of
        sign-off on the netlist
    * - SR-2
      - A surface 516 texels wide is sent as strips of 128 and 1 blocks in turn. With fixed
@@ -119,7 +120,7 @@ covers it.
      - serious
      - Each input SRAM is a 256-word ring, a strip takes only its width, each word is freed
        once read, and a 32-entry queue holds the strips' configurations.
-     - top bench run ``test=alternating``
+     - top bench run ``test=alternate``
    * - SR-3
      - The plan's table lets the result register load at step 409 at ``LANES`` = 1,
        after the block time of 400 has ended and the next block has started.
