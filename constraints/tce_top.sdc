@@ -60,7 +60,8 @@ set_output_delay {*}$outside -min 0 $east_outputs
 set_input_delay {*}$outside -max 400 [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
-# Scan chains, with the budgets of the stream on the same edge
+# Scan chains
+# scan_in and scan_en take the input stream's 450 ps, and scan_out the output stream's 400 ps.
 set_input_delay {*}$outside -max 450 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]

@@ -27,7 +27,9 @@ period there.}
 set interfaces(tce_top) {
   {s_axis_tdata* s_axis_tuser s_axis_tvalid s_axis_tready} {West input stream and its ready}
   {m_axis_tdata* m_axis_tkeep* m_axis_tlast m_axis_tuser* m_axis_tvalid m_axis_tready} {East output stream and its ready}
-  {scan_in* scan_out* scan_en} {Scan chains, with the budgets of the stream on the same edge}
+  {scan_in* scan_out* scan_en} {Scan chains
+scan_in and scan_en take the input stream's 450 ps, and scan_out the output
+stream's 400 ps.}
   {rst_n} {Reset request
 The exceptions below bound its path, so the budget here is zero.}
 }
