@@ -1085,9 +1085,10 @@ every clock gate.
    * - Capture
      - ``scan_en`` = 0, ``clk`` at up to 1.0 GHz
    * - Polarity
-     - each chain may invert, because the library's scan flop has only an inverted output.
-       ``tce_top.scan_chains.txt`` gives each flop's position and whether it stores the
-       inverted value.
+     - no chain inverts: each ends in an inverter or a buffer, chosen by the parity of its
+       flops. The library's scan flop has only an inverted output, so
+       ``tce_top.scan_chains.txt`` gives each flop's position and whether it stores its bit
+       inverted.
 
 Keep ``scan_en`` at 0 in functional operation. It is timed in the ``shift`` mode like a data
 input and reaches the last flop 2.48 ns after the clock edge at SS, so it must settle within

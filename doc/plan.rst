@@ -391,8 +391,10 @@ last tile: each chain passes the flops at the east end and then those at the wes
 leaves on the west edge, where ``scan_out`` sits beside ``scan_in``. The first tile's scan
 inputs are thus driven by the engine's ports, as in the RTL. Flops are replaced by scan
 flops after the floorplan and stitched in order of location after a first global
-placement. The library's scan flop has only an inverted output, so the chains invert, and
-the scan shift simulation allows for that.
+placement. The library's scan flop has only an inverted output, so every other flop of a
+chain stores its bit inverted. The stitching ends every chain in an inverter or a buffer,
+chosen by the parity of its flops, so no chain inverts, and the chain file gives the flops
+that store their bit inverted.
 
 RTL freeze
 ----------
